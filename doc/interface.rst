@@ -31,6 +31,8 @@ Clocks and resets
 
 ``clk_reg`` rises on every second rising edge of ``clk``. The output ``reg_phase`` is high during exactly those ``clk`` cycles that end with a rising edge of ``clk_reg``, so a master on ``clk`` changes ``s_axil_`` inputs only after a ``clk`` edge at which it sampled ``reg_phase`` high, and samples ``s_axil_`` outputs at the same edges.
 
+In ``test_mode`` the tester changes ``scan_en`` only while ``clk`` is low, in the second half of a shift cycle. The register clock's multiplexer switches with ``scan_en``, and it switches between two low inputs only then: a fall of ``scan_en`` while ``clk`` is high cuts the last shift pulse of ``clk_reg`` short.
+
 Each domain has its own active-low reset, ``rst_n`` for the core and ``rst_reg_n`` for the register domain. Each is taken as data into a two-flop synchronizer on its own clock, so both assertion and release act two cycles of that clock after the port changes. In ``test_mode`` the synchronizers are bypassed and the reset ports act directly.
 
 .. list-table:: Reset lengths and effects

@@ -16,7 +16,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="designs/rel_top.json")
 parser.add_argument("--out", required=True)
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
-parser.add_argument("--offsets", type=float, nargs="+", default=[0.25 + step / 2 for step in range(2 * PERIOD_NS)],
+# The tester changes scan_en only while clk is low (interface specification, Clocks and resets)
+parser.add_argument("--offsets", type=float, nargs="+", default=[PERIOD_NS / 2 + 0.25 + step / 2 for step in range(PERIOD_NS)],
                     help="times of the scan_en fall after a rising clk edge, in ns")
 parser.add_argument("--damage", action="store_true", help="the divider holds 1 in shift")
 parser.add_argument("--timeout", type=int, default=900)

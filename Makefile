@@ -40,7 +40,7 @@ run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && ( $(1) ) > $(LOGS)/$(2).lo
 
 .PHONY: all synth floorplan pdn scan global_place place cts global_route route final gds views \
 	image image-routed pins ci ci-flow flow-checks check-floorplan check-floorplan-damaged signoff-early \
-	signoff clean-partition FORCE
+	signoff signoff-slice clean-partition FORCE
 
 all: gds
 
@@ -104,11 +104,17 @@ $(VIEW_BUILD)/views.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/views.tcl constraints/$(PARTITION)_view.sdc
 
 # Stages
-$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp $(LIB_STAMP)
+# The netlist is replaced only when its text changes, so that a change outside the logic
+# (a comment, an assertion) reruns synthesis alone.
+$(BUILD)/1_synth.done: $(BUILD)/1_synth.stamp $(LIB_STAMP)
 	mkdir -p $(BUILD)/reports
 	$(call run_stage,OUT_DIR=$(BUILD) REPORT_DIR=$(BUILD)/reports RTL_FILES="$(RTL_FILES)" \
 	  RTL_INCLUDES="$(RTL_INCLUDES)" $(YOSYS) -c flow/synth.tcl,1_synth)
 	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt | head -2
+	@cmp -s $(BUILD)/1_synth.out.v $(BUILD)/1_synth.v && echo "1_synth: netlist unchanged" || cp $(BUILD)/1_synth.out.v $(BUILD)/1_synth.v
+	@touch $@
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.done
+	@test -f $@
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/2_floorplan.stamp
 	$(call run_stage,IN_NETLIST=$< OUT_DB=$@ $(OPENROAD) flow/floorplan.tcl,2_floorplan)
@@ -167,8 +173,12 @@ $(VIEW_BUILD)/$(PARTITION).lef: $(BUILD)/6_final.odb $(VIEW_BUILD)/views.stamp
 	@grep "^view:" $(LOGS)/views_lef.log
 
 # Full sign-off of the routed partition
-signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+signoff-slice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) -j 8
+
+# Every level to GDS, sign-off of each, and the own checks
+signoff:
+	scripts/signoff_all.sh
 
 # Pictures of the placed and routed partition
 image-routed: $(BUILD)/6_final.odb

@@ -60,4 +60,4 @@ set stat_args $liberty_args
 foreach lib $macro_libs { lappend stat_args -liberty $lib }
 tee -o $report_dir/synth_stat.txt stat {*}$stat_args
 check -assert -mapped
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.out.v

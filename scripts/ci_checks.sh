@@ -29,9 +29,9 @@ step() {
 step model_selftest python3 model/test_rel_model.py
 step model_cases make -s tb-slice-check
 
-# Benches, design files and mutants against the specification's limits
-step signoff_slice signoff run signoff/rel_slice.toml --only lock,design,bench,mutants --out build/signoff/rel_slice.ci -j 8
-step signoff_top signoff run signoff/rel_top.toml --only lock,design,bench,mutants --out build/signoff/rel_top.ci -j 8
+# Benches, design files, coverage and mutants against the specification's limits
+step signoff_slice signoff run signoff/rel_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/rel_slice.ci -j 8
+step signoff_top signoff run signoff/rel_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/rel_top.ci -j 8
 
 # Partition flow through global placement, floorplan targets, early sign-off
 step flow_slice make -s ci

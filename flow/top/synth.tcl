@@ -67,4 +67,4 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 tee -o $report_dir/synth_check.txt check
 tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
 check -assert -mapped
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.out.v

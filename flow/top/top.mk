@@ -94,11 +94,16 @@ $(TOP_BUILD)/6_final.gds.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/gds.py
 
 # Stages
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp $(LIB_STAMP)
+# The netlist is replaced only when its text changes (see the partition's synthesis).
+$(TOP_BUILD)/1_synth.done: $(TOP_BUILD)/1_synth.stamp $(LIB_STAMP)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,SETTINGS=$(TOP_SETTINGS) OUT_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_BUILD)/reports \
 	  RTL_FILES="$(TOP_RTL_FILES)" $(YOSYS) -c flow/top/synth.tcl,1_synth)
 	@grep -E "^ +[0-9]+ +[0-9.]+ cells$$" $(TOP_BUILD)/reports/synth_stat.txt
+	@cmp -s $(TOP_BUILD)/1_synth.out.v $(TOP_BUILD)/1_synth.v && echo "1_synth: netlist unchanged" || cp $(TOP_BUILD)/1_synth.out.v $(TOP_BUILD)/1_synth.v
+	@touch $@
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.done
+	@test -f $@
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.stamp $(VIEW_DIR)/rel_slice.lef $(VIEW_DIR)/rel_slice_SS.lib
 	$(call top_stage,IN_NETLIST=$< OUT_DB=$@ $(TOP_OPENROAD) flow/top/floorplan.tcl,2_floorplan)

@@ -50,6 +50,18 @@ module bank_xbar
   assign item_accept = item_valid & (&(room | ~item_banks));
 
   // Queues
+`ifndef SYNTHESIS
+  // Assertions hold from the first reset on: a simulation started from random state runs on
+  // random values until the partition's reset arrives through its input stages.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     assign incoming[b] = {item_op, item_scope, item_first[b] ? item_counter_first : item_counter_second};
     assign write[b]    = item_accept & item_banks[b];
@@ -95,12 +107,14 @@ module bank_xbar
       end
     end
 
-    // Admission keeps every queue within its four entries.
+`ifndef SYNTHESIS
+    // Admission keeps every queue within its four entries, from the first reset on.
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert (!(push[b] && !pop[b] && count[b] == 3'd4));
       end
     end
+`endif
   end
 
   assign empty = ~(|queued);

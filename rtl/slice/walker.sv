@@ -529,12 +529,24 @@ module walker
     end
   end
 
+`ifndef SYNTHESIS
+  // Assertions hold from the first reset on: a simulation started from random state runs on
+  // random values until the partition's reset arrives through its input stages.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A tag answer always finds its entry reserved and empty.
   always_ff @(posedge clk) begin
-    if (!reset && !reset_now) begin
+    if (reset_seen && !reset && !reset_now) begin
       assert (!(tagr_valid && (entry_answered[answer_pointer] || entries_used == 4'd0)));
     end
   end
+`endif
 
   // End of the walk
   assign walk_done = (phase == PHASE_DRAIN) & ~group_valid & ~flag_valid & ~waiting_valid & ~tagq_valid

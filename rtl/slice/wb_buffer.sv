@@ -215,13 +215,25 @@ module wb_buffer (
 
   assign empty = ~answer_valid & ~stored & ~read_pending & ~spare_valid & ~wb_valid;
 
+`ifndef SYNTHESIS
+  // Assertions hold from the first reset on: a simulation started from random state runs on
+  // random values until the partition's reset arrives through its input stages.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits keep the FIFO within 64 entries, and a read only lands in a free output register.
   always_ff @(posedge clk) begin
-    if (!reset && !reset_now) begin
+    if (reset_seen && !reset && !reset_now) begin
       assert (!(credit_take && credits == 7'd0));
       assert (!(ram_write_enable && (write_pointer - read_pointer) == 7'd64));
       assert (!(read_pending && spare_valid && !wb_free));
     end
   end
+`endif
 
 endmodule

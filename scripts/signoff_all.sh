@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Every level from its committed sources to GDS, the sign-off command on each, and the own checks.
+# Each step runs whatever happens to the others; the tally closes the log.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "build/signoff_all/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name FAILED in $((SECONDS - started)) s, last lines:"
+    tail -25 "build/signoff_all/$name.log"
+  fi
+  grep -E "^SIGNOFF " "build/signoff_all/$name.log" | tail -1 || true
+}
+
+# Partition
+step slice_gds make gds views
+step slice_signoff make signoff-slice
+
+# Top, on the partition's views and GDS
+step top_gds make top-gds
+step top_signoff make top-signoff
+
+# Own checks on both levels
+step own_checks make own-checks
+
+echo
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

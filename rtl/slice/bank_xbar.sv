@@ -50,7 +50,6 @@ module bank_xbar
   assign item_accept = item_valid & (&(room | ~item_banks));
 
   // Queues
-`ifndef SYNTHESIS
   // Assertions hold from the first reset on: a simulation started from random state runs on
   // random values until the partition's reset arrives through its input stages.
   logic reset_seen;
@@ -60,7 +59,6 @@ module bank_xbar
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     assign incoming[b] = {item_op, item_scope, item_first[b] ? item_counter_first : item_counter_second};
@@ -107,14 +105,12 @@ module bank_xbar
       end
     end
 
-`ifndef SYNTHESIS
     // Admission keeps every queue within its four entries, from the first reset on.
     always_ff @(posedge clk) begin
       if (reset_seen && !reset) begin
         assert (!(push[b] && !pop[b] && count[b] == 3'd4));
       end
     end
-`endif
   end
 
   assign empty = ~(|queued);

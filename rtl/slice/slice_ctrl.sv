@@ -217,11 +217,13 @@ module slice_ctrl (
 
   // Clock branches. The filter gate opens from rpt_valid at the port, so the report's first filter
   // stage already has its clock edge, and both gates open from bist_mode at the port for the memory
-  // wrappers' BIST registers. The sweep also keeps the walk branch open, which lets the writeback
-  // memories' BIST comparators settle after BIST.
-  assign filter_activity = reset | bist_mode | bist_mode_q | sweep_active | rpt_valid | report_buffered
-                         | filter_busy;
-  assign walk_activity   = reset | bist_mode | bist_mode_q | sweep_active | walk_active | cmd_valid_q;
+  // wrappers' BIST registers, and stay open in the cycle between the end of BIST and the start of
+  // the sweep, where a last failing read is still being compared. The sweep also keeps the walk
+  // branch open, which lets the writeback memories' BIST comparators settle after BIST.
+  assign filter_activity = reset | bist_mode | bist_mode_q | bist_mode_last | sweep_active | rpt_valid
+                         | report_buffered | filter_busy;
+  assign walk_activity   = reset | bist_mode | bist_mode_q | bist_mode_last | sweep_active | walk_active
+                         | cmd_valid_q;
   assign filter_enable   = reset_now | filter_activity | (filter_hold != 8'd0);
   assign walk_enable     = reset_now | walk_activity | (walk_hold != 8'd0);
 

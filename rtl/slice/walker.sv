@@ -529,7 +529,6 @@ module walker
     end
   end
 
-`ifndef SYNTHESIS
   // Assertions hold from the first reset on: a simulation started from random state runs on
   // random values until the partition's reset arrives through its input stages.
   logic reset_seen;
@@ -546,7 +545,6 @@ module walker
       assert (!(tagr_valid && (entry_answered[answer_pointer] || entries_used == 4'd0)));
     end
   end
-`endif
 
   // End of the walk
   assign walk_done = (phase == PHASE_DRAIN) & ~group_valid & ~flag_valid & ~waiting_valid & ~tagq_valid

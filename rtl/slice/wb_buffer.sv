@@ -215,7 +215,6 @@ module wb_buffer (
 
   assign empty = ~answer_valid & ~stored & ~read_pending & ~spare_valid & ~wb_valid;
 
-`ifndef SYNTHESIS
   // Assertions hold from the first reset on: a simulation started from random state runs on
   // random values until the partition's reset arrives through its input stages.
   logic reset_seen;
@@ -234,6 +233,5 @@ module wb_buffer (
       assert (!(read_pending && spare_valid && !wb_free));
     end
   end
-`endif
 
 endmodule

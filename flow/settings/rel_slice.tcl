@@ -49,7 +49,7 @@ set strap_pitch {5.4 5.4}
 # The macros' supply current reaches M6 through the V4 and V5 arrays where M5 crosses their M4
 # pins and the M6 straps: at 0.12 um those arrays held too few cuts, and over the walks the drop
 # by the banks came to 0.70% against 0.6%.
-set strap_width {0.24 0.288}
+set strap_width {0.312 0.288}
 set strap_offset {1.29 0.513}
 set power_pin_layer M6
 

@@ -260,7 +260,7 @@ Every input is registered in the partition and every output comes from a registe
 
 A partition with ``cfg_enable`` low finishes its outstanding release and every owed transfer, and keeps accepting reports until then. It then holds ``rpt_ready`` low and raises ``sts_idle``, within 40 plus ``cfg_idle_hold`` cycles of the last of these. It ignores ``cfg_exact_req`` while ``sts_idle`` is high. When ``cfg_enable`` rises, ``sts_idle`` falls and ``rpt_ready`` may rise again.
 
-In memory BIST (``bist_mode`` high) the partition holds ``rpt_ready`` low, and each ``bist_valid`` applies one read or write to address ``bist_addr`` of every memory of the group (writeback macros use ``bist_addr[5:0]``). A read whose data differs from the background in any bit sets ``bist_fail`` within 4 cycles of the operation reaching the partition. When ``bist_mode`` falls the partition runs its initialization sweep, which zeroes every counter and clears ``exact``.
+In memory BIST (``bist_mode`` high) the partition holds ``rpt_ready`` low, and each ``bist_valid`` applies one read or write to address ``bist_addr`` of every memory of the group (writeback macros use ``bist_addr[5:0]``). A read whose data differs from the background in any bit sets ``bist_fail`` within 4 cycles of the operation reaching the partition: counting the cycle in which ``bist_valid`` is high at the port as cycle 0, ``bist_fail`` is high in cycle 4 at the latest, whatever ``cfg_idle_hold`` is. When ``bist_mode`` falls the partition runs its initialization sweep, which zeroes every counter and clears ``exact``.
 
 Top ports
 ---------

@@ -92,3 +92,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "test_mode"
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
+
+# Power: the sustained walks of the workload run, as its FIGUREs bound them
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

@@ -336,6 +336,8 @@ module rel_slice_tb;
   int unsigned release_wbs = 0;
   int unsigned release_first_wb = 0;
   int unsigned release_last_wb = 0;
+  realtime     walk_start_ns = 0.0;
+  realtime     walk_end_ns = 0.0;
   int unsigned later_sets = 0;
 
   // status outputs
@@ -496,6 +498,7 @@ module rel_slice_tb;
     release_answered = 1'b1;
     release_sync_id = rpt_sync_id;
     release_answer = cycle;
+    walk_start_ns = $realtime;
     last_activity = cycle;
     last_transfer = cycle;
     release_full = !model_exact;
@@ -558,6 +561,7 @@ module rel_slice_tb;
     release_outstanding = 1'b0;
     release_answered = 1'b0;
     releases_done++;
+    walk_end_ns = $realtime;
   endfunction
 
   function automatic int memory_group(input int memory);
@@ -731,6 +735,8 @@ module rel_slice_tb;
       sweeping = 1'b0;
       bist_sweep_due = 1'b0;
       bist_window = 1'b0;
+      bist_fail_expected = 1'b0;
+      bist_fail_held = 1'b0;
     end
 
     if (trace) begin
@@ -825,24 +831,27 @@ module rel_slice_tb;
           bist_window = 1'b0;
           bist_fall = cycle;
           bist_sweep_due = 1'b1;
-          bist_fail_held = bist_fail;
         end
       end
+      // bist_fail, also after bist_mode falls: a read in the last cycles of BIST may still set it
       if (rst_n && !reset_acted) begin
-        if (bist_window && cycle - bist_rise > BIST_GRACE) begin
-          if (bist_fail_expected && cycle > bist_fail_due && bist_fail !== 1'b1) begin
+        if (bist_rise == 0) begin
+          if (bist_fail !== 1'b0) begin
+            fail("bist_fail high before any memory BIST");
+          end
+        end
+        else if (!bist_window || cycle - bist_rise > BIST_GRACE) begin
+          if (bist_fail_expected && cycle >= bist_fail_due && bist_fail !== 1'b1) begin
             fail("bist_fail did not rise within 4 cycles of a failing read");
           end
           if (!bist_fail_expected && bist_fail !== 1'b0) begin
             fail("bist_fail high with no failing read since bist_mode rose");
           end
+          if (!bist_window && bist_fail_held && bist_fail !== 1'b1) begin
+            fail("bist_fail fell while bist_mode was low");
+          end
         end
-        else if (!bist_window && cycle - bist_fall > 1 && bist_rise != 0 && bist_fail !== bist_fail_held) begin
-          fail("bist_fail changed after bist_mode fell");
-        end
-        else if (bist_rise == 0 && bist_fail !== 1'b0) begin
-          fail("bist_fail high before any memory BIST");
-        end
+        bist_fail_held = bist_fail;
       end
 
       // a report taken after a full sweep means the sweep has ended, whatever sts_exact shows yet
@@ -1443,6 +1452,51 @@ module rel_slice_tb;
     for (int a = words - 1; a >= 0; a--) bist_op(group, 1'b0, a, 1'b0);
   endtask
 
+  // a write, then a read of it in the last cycle of bist_mode
+  task automatic bist_last_read(input int group, input bit background);
+    bist_mode = 1'b1;
+    step(4);
+    bist_op(group, 1'b1, 12, 1'b1);
+    bist_op(group, 1'b0, 12, background);
+    bist_mode = 1'b0;
+    step(8);
+    wait_engine();
+    step(2);
+  endtask
+
+  // a failing read in the last cycle of bist_mode, timed, then bist_fail held past the sweep
+  task automatic bist_last_read_fails(input int group);
+    int latency = 1;
+    bist_mode = 1'b1;
+    step(4);
+    bist_op(group, 1'b1, 12, 1'b1);
+    bist_op(group, 1'b0, 12, 1'b0);
+    bist_mode = 1'b0;
+
+    // cycles from the read to bist_fail
+    while (bist_fail !== 1'b1 && latency < 2 * BIST_FAIL_BOUND) begin
+      step();
+      latency++;
+    end
+    $display("cycle %0d: group %0d, failing read in the last cycle of bist_mode with no idle hold: bist_fail %b after %0d cycles",
+             cycle, group, bist_fail, latency);
+    if (bist_fail !== 1'b1) begin
+      fail($sformatf("group %0d: no bist_fail within %0d cycles of a failing read in the last cycle of bist_mode",
+                     group, latency));
+    end
+    else if (latency > BIST_FAIL_BOUND) begin
+      fail($sformatf("group %0d: bist_fail %0d cycles after a failing read in the last cycle of bist_mode, %0d allowed",
+                     group, latency, BIST_FAIL_BOUND));
+    end
+
+    // still set after the sweep, with both branches free to stop
+    wait_engine();
+    step(16);
+    if (bist_fail !== 1'b1) begin
+      fail($sformatf("group %0d: bist_fail low after the sweep that followed a failing read", group));
+    end
+  endtask
+
   task automatic leave_bist();
     step(8);
     bist_mode = 1'b0;
@@ -1457,20 +1511,26 @@ module rel_slice_tb;
   // sustained: scopes 0 and 1 hold four dirty sectors in every set, released back to back
   task automatic test_workload();
     int unsigned walk_wbs [2];
+    realtime sustained_start_ns;
     start();
     make_exact();
     traffic_mode = 2'd1;
     while (!preload_done) step();
     issue_release(scope_0);
     walk_wbs[0] = release_wbs;
+    sustained_start_ns = walk_start_ns;
     issue_release(scope_1);
     walk_wbs[1] = release_wbs;
     traffic_mode = 2'd0;
     step(2);
 
-    // window from the first to the last writeback of both walks
+    // rates from the first to the last writeback of both walks
     $display("FIGURE wb_per_kcycle %0d", wb_per_kcycle);
     $display("FIGURE rpt_per_kcycle %0d", rpt_per_kcycle);
+
+    // power window: first walk's sync answer to last walk's cmd_done
+    $display("FIGURE sustained_start_ns %0d", longint'($floor(sustained_start_ns)));
+    $display("FIGURE sustained_end_ns %0d", longint'($ceil(walk_end_ns)));
     for (int n = 0; n < 2; n++) begin
       if (walk_wbs[n] != 2048) begin
         fail($sformatf("sustained workload: release %0d wrote back %0d sectors, 2048 expected", n, walk_wbs[n]));
@@ -2342,6 +2402,25 @@ module rel_slice_tb;
       step(2);
       leave_bist();
     end
+
+    // reads in the last cycle of memory BIST, passing and failing. No report is offered, so that
+    // nothing but BIST and the sweep after it keeps the filter branch running.
+    traffic_mode = 2'd0;
+    wait_drained();
+    for (int group = 0; group < 5; group++) begin
+      bist_last_read(group, 1'b1);
+      bist_last_read(group, 1'b0);
+    end
+
+    // failing reads in the last cycle again, with no idle hold: nothing but BIST and the sweep then
+    // keeps either clock branch running
+    cfg_idle_hold = 8'd0;
+    step(2);
+    for (int group = 0; group < 5; group++) begin
+      bist_last_read_fails(group);
+    end
+    cfg_idle_hold = 8'd3;
+    traffic_mode = 2'd2;
     make_exact();
     step(200);
     issue_release(scope_0);

@@ -45,8 +45,8 @@ Review of the plan
    * - R6
      - With the ``clk_reg`` divider on a scan chain, it can hold 1 at the end of shift. When ``scan_en`` falls, the clock multiplexer switches from a low ``clk`` to a high divider output, and the register domain gets an untimed edge while ``scan_en`` is still changing.
      - medium
-     - The divider is kept off the scan chains and held at 0 while ``scan_en`` is high, so the multiplexer switches between two low inputs.
-     - clock edge check (shift to capture), scan shift simulation
+     - The divider is kept off the scan chains and held at 0 while ``scan_en`` is high, so the multiplexer switches between two low inputs. The clock edge check also showed that a fall of ``scan_en`` while ``clk`` is high cuts the last shift pulse short, so the interface specification requires the tester to change ``scan_en`` only while ``clk`` is low.
+     - clock edge check (shift to capture, ``scan_en`` falling in the low half of the cycle), scan shift simulation
    * - R7
      - With ``rst_n`` alone low, an AXI4-Lite write to ``BIST_CONTROL`` or ``EXACT_REQUEST`` gets OKAY while the logic behind it is in reset, and the command is lost. ``rel_ready`` rises before the partitions have left reset.
      - high

@@ -447,3 +447,8 @@ The first synthesis of ``rel_slice`` (flow of commit ``1b8ec49``) gave 26,331 ce
 The first synthesis of ``rel_top``, with the partitions as black boxes, gave 6,953 cells (927 um2) with 1,475 flops, 64 lockup latches and 8 clock gates. Placement adds 6,932 port buffers, one for each top port, for 14,651 cells, close to the 14,000 estimate.
 
 The partition core came out at 206.064 by 103.680 um (sized at 53% before scan and hold cells), and 55.0% after routing. The top die is 1,717.632 by 128.520 um, with 4.32 um channels between the partitions.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``3d6b427``, together with the slice-edge pin order in ``flow/rel_slice.pins``. The last changes before the freeze came from the first full sign-off runs and the benches: the slice's assertions wait for the partition's first reset (the top's gate-level runs start from random state), and both clock branches stay open in the cycle after memory BIST ends (a failing read in the last BIST cycle reached ``bist_fail`` one cycle late with an idle hold of 0). From here on an RTL change needs a reason from a report, a review finding or a failing test, and the run record names it.

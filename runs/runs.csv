@@ -5,3 +5,5 @@ rel_slice_first_route_2,2026-12-25,d0470e4+,partition,6_final,13,0,-5.7,0,0,4833
 rel_slice_first_route_3,2026-12-25,404fbf8+,partition,6_final,26,0,2.6,0,0,4805,54.9,sign-off; macro clock buffer beside the leaf buffer; one far flop at 73 ps clock slew at TT
 rel_slice_first_route_4,2026-12-25,a4923a2+,partition,6_final,26,0,0.7,0,0,4799,54.8,sign-off; clock pins over 80 ps at SS buffered; all but record pass; mutants open
 rel_top_place,2026-12-25,39d65af,top,4_global_place,-2.4,,,,,927,,ideal clock; func, shift and bist clean, capture misses by 2.4 ps on rst_n to relack_valid; 14,651 cells with port buffers
+rel_top_first_route_1,2026-12-25,36cb76d+,top,6_final,-26.5,-26.5,-122.5,0,43242,1975,86.4,sign-off FAIL (20 checks pass); hold misses at ports and in shift; V6 spacing in grid via stacks; 82 unconnected supply pins; lockup slews; gatesim assertion before reset
+rel_top_route_2,2026-12-25,013b24b+,top,6_final,10.8,0,-19.1,0,0,1857,86,flow report on extracted parasitics with the flow SDC (no sign-off); scan ports fixed; hold misses at TT and FF on slice-edge ports; 8 nets over 320 ps slew at SS; partition views of the previous slice layout

@@ -1,7 +1,7 @@
 # rel_top implementation settings
 
 set design rel_top
-set thread_count 4
+set thread_count 8
 
 # partition views
 set slice_design rel_slice
@@ -31,7 +31,9 @@ set north_pin_pitch 0.192
 set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_routing_layer M4
+# The trunk ran on M4 through the top's logic, and coupling slowed its inner branches by up
+# to 75 ps at the fast corner; from M5 up it runs on M6.
+set min_clock_routing_layer M5
 
 # south channel: one port buffer under each slice pin
 set port_buffer BUFx2_ASAP7_75t_R
@@ -52,6 +54,7 @@ set trunk_buffer BUFx12f_ASAP7_75t_R
 set trunk_segment 110
 set tap_buffer BUFx4_ASAP7_75t_R
 set clock_gate_cell ICGx5_ASAP7_75t_R
+set lockup_slot_cell DLLx3_ASAP7_75t_R
 set register_clock_divider u_clock_reset.reg_clock_divider_reg
 
 # scan: the divider stays off the chains
@@ -73,7 +76,7 @@ set m8_width 1.6
 set m8_pitch 5.4
 set m9_width 1.6
 set m9_pair_spacing 8.0
-# M6 to M7 and M8 to M9 cuts at the deck's spacing
+# M6 to M7 and M8 to M9 cuts at the deck's spacing, in the stacks from the rails too
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -81,8 +84,12 @@ set m8_m9_cut_pitch 0.114
 set flow_sdc constraints/rel_top_flow.sdc
 set place_density 0.5
 set place_padding 1
-set slew_margin 10
-set cap_margin 10
+# Nets of 160 um between repair buffers went to M2 and M3 in detailed routing and reached 470 ps
+# edges at SS, against 320 ps and a clean estimate: wires are cut at 100 um, and slew and
+# capacitance keep a fifth in hand.
+set slew_margin 20
+set cap_margin 20
+set max_wire_length 100
 set setup_slack_margin 0.0
 
 # clock tree
@@ -93,7 +100,7 @@ set setup_corner SS
 set hold_corners {SS FF}
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_wire_layer M5
+set clock_wire_layer M6
 set clock_slew_ss 80
 set delay_buffer BUFx4_ASAP7_75t_R
 # About one hold buffer a scan hop at the fast corner: 3,400 buffers, the default cap, were

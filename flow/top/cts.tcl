@@ -20,7 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # The top's registers east of the centre move to the east leaf's tap
-set root_box [[$block findInst clk_trunk_1] getBBox]
+set root_box [[$block findInst clk_trunk_1_buf] getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
 set east_tap [$block findNet clk_tap_core1]
 foreach iterm [[$block findNet clk_tap_core0] getITerms] {
@@ -70,8 +70,8 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [$driver getLocation] x y
     $driver setDoNotTouch 0
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $delay_buffer -net $tap -buffer_name clk_delay_$group \
-        -net_name clk_delay_$group -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      insert_buffer -buffer_cell $delay_buffer -net $tap -buffer_name clk_delay_${group}_buf \
+        -net_name clk_delay_${group}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr inserted
     }
     $driver setDoNotTouch 1

@@ -6,8 +6,19 @@ set_thread_count $thread_count
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
+# The trunk's cells leave dont_touch, which global_connect skips: their supply pins were on
+# no net.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+
 # Every row filled, taps kept
-filler_placement $fill_cells
+# The fill takes each Vt flavour's cells: placement fills the rows beside L and SL cells
+# only with their own (DPL-0050).
+set fill_flavours [lsort -unique [concat {*}[lmap cell $fill_cells {
+  lmap flavour $vt_flavours { string map [list _R _$flavour] $cell }
+}]]]
+filler_placement $fill_flavours
 global_connect
 check_placement -verbose
 
@@ -20,6 +31,18 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { incr cell_sites [expr {[[$inst getMaster] getWidth] / $site}] }
 }
 puts "fill: [expr {$row_sites - $cell_sites}] sites empty in [llength [$block getRows]] rows"
+
+# Instance names apart from net names
+# SPEF can't tell the trunk's nets from their buffers of the same name: read back, the nets
+# lost their wires (STA-1652) and the partitions' clock came 400 ps early at the slow corner.
+set renamed 0
+foreach net [$block getNets] {
+  set inst [$block findInst [$net getName]]
+  if {$inst eq "NULL"} continue
+  $inst rename "[$inst getName]_buf"
+  incr renamed
+}
+puts "fill: $renamed instances renamed apart from nets"
 
 # Written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)

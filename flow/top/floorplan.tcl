@@ -238,6 +238,18 @@ foreach slice $slices {
   set gate_width [um [[$gate getMaster] getWidth]]
   place_on_row $gate [expr {[centre_x [$pin getBBox]] - $gate_width / 2}] $gate_y
   puts [format "clock gate %-40s %9.3f %8.3f" [$gate getName] [um [[$gate getBBox] xMin]] [um [[$gate getBBox] yMin]]]
+
+  # The scan lockup latches on the gate's clock stand beside it: spread by placement, they
+  # took 77 ps edges at the typical corner. Each slot holds the largest latch that repair
+  # may size it to, with the placer's padding on both sides.
+  set slot [expr {[um [[[ord::get_db] findMaster $lockup_slot_cell] getWidth]] + 2 * $place_padding * $site_width}]
+  set x [expr {[um [[$gate getBBox] xMax]] + $place_padding * $site_width}]
+  foreach iterm [[$pin getNet] getITerms] {
+    set latch [$iterm getInst]
+    if {![string match DLL* [[$latch getMaster] getName]]} continue
+    place_on_row $latch $x $gate_y
+    set x [expr {[um [[$latch getBBox] xMin]] + $slot}]
+  }
 }
 
 # Middle stages
@@ -355,7 +367,7 @@ set clock_net [[$block findBTerm clk] getNet]
 proc trunk_buffer {name x input {master ""}} {
   global block trunk_master trunk_y
   if {$master eq ""} { set master $trunk_master }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buf]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -443,7 +455,7 @@ dict for {half flops} $stage_flops {
 }
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match clk_trunk* [$inst getName]]} continue
+  if {[string match clk_trunk*_buf [$inst getName]]} continue
   $iterm disconnect
   $iterm connect [lindex $core_taps 0]
   incr moved

@@ -81,8 +81,10 @@ dict for {chain members} $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set load $port
   set net [$port getNet]
+  set port_path {}
   while {![string match DLL* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
     set load [[[$net getFirstOutput] getInst] findITerm A]
+    lappend port_path [$load getInst]
     set net [$load getNet]
   }
   set previous $net
@@ -96,12 +98,21 @@ dict for {chain members} $chains {
   }
   $load disconnect
   $load connect $previous
+
+  # The port buffer, and the buffers that timing-driven placement put before it, lay between
+  # the latch and the port, some by the east partition: they now go under the port, beside
+  # the chain's last flop.
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set last_y [lindex [[lindex $members end] getLocation] 1]
+  foreach buffer $port_path {
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $last_y
+  }
   puts "scan: chain $chain, [llength $members] top flops from [$net getName] to [$port getName]"
 }
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 # Supplies of the new buffers
 global_connect

@@ -29,7 +29,7 @@ report_clock_groups routed $setup_corner
 report_slack routed
 
 # Slew and capacitance on routed wires
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_2_congestion_design.rpt

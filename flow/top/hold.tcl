@@ -5,18 +5,24 @@ source flow/top/clocks.tcl
 set_thread_count $thread_count
 
 set corner $::env(HOLD_CORNER)
+# Routed and extracted, the top's register branches came out about 20 ps slower against the
+# partitions' clock pins than estimated, and ports held to the mean arrival missed hold at TT and
+# FF by up to 19 ps: these sessions repair to a margin of their own.
+set session_hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : $hold_slack_margin}]
 set routed [info exists ::env(ROUTED)]
 read_db $::env(IN_DB)
 read_views $corner 0
 read_liberty [slice_liberty $corner]
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+# The flow's constraints, or a sign-off mode's where the clocks or port budgets differ
+set hold_sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $flow_sdc}]
+read_sdc $hold_sdc
 set_wire_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells $cell] }
 
 proc report_slack {label} {
-  puts [format "slack %s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $::corner \
+  puts [format "slack %s %s%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $::corner [expr {[info exists ::env(HOLD_SDC)] ? " [file rootname [file tail $::env(HOLD_SDC)]]" : ""}] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
@@ -32,14 +38,19 @@ if {$routed} {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 }
-report_clock_groups hold $corner
+# The groups' arrivals are measured in the flow's own clocks
+if {$hold_sdc eq $flow_sdc} {
+  report_clock_groups hold $corner
+}
 report_slack before
 
 # A first hold pass can stop after one round (RSZ-0064) and a second one goes on.
 for {set round 0} {$round < 3} {incr round} {
-  repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent $hold_buffer_percent
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_slack_margin - 1} break
+  repair_timing -hold -hold_margin $session_hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $session_hold_margin - 1} break
 }
+# Slew and capacitance of the nets that the hold buffers split
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 if {$routed} {
   global_route -start_incremental
   detailed_placement

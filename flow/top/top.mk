@@ -105,7 +105,8 @@ $(TOP_BUILD)/1_synth.done: $(TOP_BUILD)/1_synth.stamp $(LIB_STAMP)
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.done
 	@test -f $@
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.stamp $(VIEW_DIR)/rel_slice.lef $(VIEW_DIR)/rel_slice_SS.lib
+# A new timing view alone reruns the flow from the tree, where the views' latency is met.
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.stamp $(VIEW_DIR)/rel_slice.lef | $(VIEW_DIR)/rel_slice_SS.lib
 	$(call top_stage,IN_NETLIST=$< OUT_DB=$@ $(TOP_OPENROAD) flow/top/floorplan.tcl,2_floorplan)
 	@grep -E "^(area|core|pins|middle stage|trunk):" $(TOP_LOGS)/2_floorplan.log | grep -v "trunk: node"
 
@@ -117,7 +118,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_scan.stamp
 	$(call top_stage,IN_DB=$< OUT_DB=$@ $(TOP_OPENROAD) flow/top/scan.tcl,4_scan)
 	@grep "^scan:" $(TOP_LOGS)/4_scan.log
 
-$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_1_global_place.stamp $(VIEW_DIR)/rel_slice_SS.lib
+$(TOP_BUILD)/5_1_global_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_1_global_place.stamp | $(VIEW_DIR)/rel_slice_SS.lib
 	$(call top_stage,IN_DB=$< OUT_DB=$@ $(TOP_OPENROAD) flow/top/global_place.tcl,5_1_global_place)
 	@grep -E "^(worst slack|tns|Design area|ports|scan: chain)" $(TOP_LOGS)/5_1_global_place.log
 
@@ -125,21 +126,33 @@ $(TOP_BUILD)/5_2_detail_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(TOP_BUILD
 	$(call top_stage,IN_DB=$< OUT_DB=$@ $(TOP_OPENROAD) flow/top/detail_place.tcl,5_2_detail_place)
 	@grep -E "^(worst slack|tns|Design area|cells:)" $(TOP_LOGS)/5_2_detail_place.log
 
+# Hold repair after the tree's slow-corner session, one session a corner and mode: the flow's
+# constraints at the fast and typical corners, then scan shift at each corner, where the port
+# clock reaches the register domain through the multiplexer. Sign-off checks hold at all
+# three corners, and ports held to the mean arrival miss hold at the typical corner first.
+# Arguments: input, output, stage, extra settings
+# Each session: corner, constraints and hold margin in ps
+TOP_HOLD_SESSIONS := FF:flow:25 TT:flow:25 SS:shift:25 TT:shift:25 FF:shift:25
+top_hold = in=$(1); for session in $(TOP_HOLD_SESSIONS); do corner=$${session%%:*}; margin=$${session\#\#*:}; \
+	  mode=$${session\#*:}; mode=$${mode%:*}; \
+	  out=$(TOP_BUILD)/$(3)_hold_$${corner}_$$mode.odb; \
+	  $(call top_stage,IN_DB=$$in OUT_DB=$$out HOLD_CORNER=$$corner HOLD_MARGIN=$$margin HOLD_SDC=constraints/$(TOP_DESIGN)_$$mode.sdc $(4) \
+	    $(TOP_OPENROAD) flow/top/hold.tcl,$(3)_hold_$${corner}_$$mode) && \
+	  grep -E "^(hold:|slack|antenna)" $(TOP_LOGS)/$(3)_hold_$${corner}_$$mode.log || exit 1; \
+	  in=$$out; done; cp $$in $(2)
+
 # Tree below the trunk's taps, balanced to the partitions, setup and hold repair at the slow
 # corner; then hold at the fast corner in a session of its own
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_2_detail_place.odb $(TOP_BUILD)/6_1_cts.stamp $(VIEW_LIBS)
 	$(call top_stage,IN_DB=$< OUT_DB=$(TOP_BUILD)/6_1_cts_ss.odb $(TOP_OPENROAD) flow/top/cts.tcl,6_1_cts)
 	@grep -E "^(cts:|slack|Design area)" $(TOP_LOGS)/6_1_cts.log | grep -v "cts: round"
-	$(call top_stage,IN_DB=$(TOP_BUILD)/6_1_cts_ss.odb OUT_DB=$@ HOLD_CORNER=FF $(TOP_OPENROAD) flow/top/hold.tcl,6_1_cts_hold_FF)
-	@grep -E "^(hold:|slack|Design area)" $(TOP_LOGS)/6_1_cts_hold_FF.log
+	$(call top_hold,$(TOP_BUILD)/6_1_cts_ss.odb,$@,6_1_cts,)
 
 $(TOP_BUILD)/6_2_global_route.odb: $(TOP_BUILD)/6_1_cts.odb $(TOP_BUILD)/6_2_global_route.stamp
 	$(call top_stage,IN_DB=$< OUT_DB=$(TOP_BUILD)/6_2_global_route_ss.odb REPORT_DIR=$(TOP_BUILD)/reports \
 	  $(TOP_OPENROAD) flow/top/global_route.tcl,6_2_global_route)
 	@grep -E "^(routed:|slack|Design area)|^Total  " $(TOP_LOGS)/6_2_global_route.log
-	$(call top_stage,IN_DB=$(TOP_BUILD)/6_2_global_route_ss.odb OUT_DB=$@ HOLD_CORNER=FF ROUTED=1 \
-	  REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/hold.tcl,6_2_global_route_hold_FF)
-	@grep -E "^(hold:|slack|antenna|Design area)|^Total  " $(TOP_LOGS)/6_2_global_route_hold_FF.log
+	$(call top_hold,$(TOP_BUILD)/6_2_global_route_ss.odb,$@,6_2_global_route,ROUTED=1 REPORT_DIR=$(TOP_BUILD)/reports)
 
 $(TOP_BUILD)/6_3_detail_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(TOP_BUILD)/6_3_detail_route.stamp
 	$(call top_stage,IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/detail_route.tcl,6_3_detail_route)

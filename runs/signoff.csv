@@ -1,0 +1,24 @@
+name,figure,value
+rel_slice,bench_bist_fault_groups,5
+rel_slice,bench_bist_fault_memories,13
+rel_slice,bench_cycles,8801
+rel_slice,bench_done_latency,2
+rel_slice,bench_exact_clear_latency,6
+rel_slice,bench_report_only_rpt_per_kcycle,999
+rel_slice,bench_rpt_per_kcycle,999
+rel_slice,bench_sustained_end_ns,10990
+rel_slice,bench_sustained_start_ns,5805
+rel_slice,bench_wb_per_kcycle,993
+rel_slice,bench_wb_per_kcycle_one_sector,1000
+rel_slice,cell_area_um2,4754
+rel_slice,core_area_um2,21364.7
+rel_slice,die_area_um2,22721.5
+rel_slice,excepted_endpoints,0
+rel_slice,exceptions,12
+rel_slice,hold_slack_ns,0.003192
+rel_slice,period_ns,1.25
+rel_slice,power_mw,47.7835
+rel_slice,setup_slack_ns,0.017337
+rel_slice,synth_cells,25927
+rel_slice,timed_endpoints,49791
+rel_slice,wire_length_um,213170

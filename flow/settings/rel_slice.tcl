@@ -41,16 +41,17 @@ set macro_halo 2.16
 set tap_distance 25
 
 # power grid
-# M5 straps are centred at 1.35 um plus multiples of 2.7 um from the core's edge,
-# and the floorplan puts every macro pin edge midway between two of them.
+# M5 straps are centred at 0.675 um plus multiples of 1.35 um from the core's edge, VDD and VSS
+# in turn, and the floorplan puts every macro pin edge midway between two of them.
+# Over the walks the drop came to 0.70% against 0.6% with 0.12 um M5 straps every 5.4 um, worst
+# by the banks, where the macros' current crosses few V4 and V5 cuts; at 0.312 um it was 0.603%
+# on VSS, worst at the row ends beside the writeback macros, which reach a strap only through
+# up to 5 um of rail. The straps now come twice as often.
 set rail_width 0.018
 set strap_layers {M5 M6}
-set strap_pitch {5.4 5.4}
-# The macros' supply current reaches M6 through the V4 and V5 arrays where M5 crosses their M4
-# pins and the M6 straps: at 0.12 um those arrays held too few cuts, and over the walks the drop
-# by the banks came to 0.70% against 0.6%.
+set strap_pitch {2.7 5.4}
 set strap_width {0.312 0.288}
-set strap_offset {1.29 0.513}
+set strap_offset {0.519 0.513}
 set power_pin_layer M6
 
 # routing layers, M1 to M6 in the partition

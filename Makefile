@@ -38,7 +38,7 @@ TOOL_VERSIONS = $(shell $(YOSYS) -V; openroad -version)
 run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }; \
   echo "$(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: all synth floorplan pdn scan global_place place cts global_route route final gds views \
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco final gds views \
 	image image-routed pins ci ci-flow flow-checks check-floorplan check-floorplan-damaged signoff-early \
 	signoff signoff-slice clean-partition FORCE
 
@@ -59,6 +59,7 @@ place: $(BUILD)/5_2_detail_place.odb
 cts: $(BUILD)/6_1_cts.odb
 global_route: $(BUILD)/6_2_global_route.odb
 route: $(BUILD)/6_3_detail_route.odb
+eco: $(BUILD)/6_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 endif
@@ -96,6 +97,8 @@ $(BUILD)/6_2_global_route.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/global_route.tcl $(PARTITION_SDC)
 $(BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/detail_route.tcl
+$(BUILD)/6_4_eco.stamp: FORCE
+	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/eco.tcl $(PARTITION_SDC)
 $(BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/final.tcl $(PARTITION_SDC)
 $(BUILD)/6_final.gds.stamp: FORCE
@@ -150,8 +153,13 @@ $(BUILD)/6_3_detail_route.odb: $(BUILD)/6_2_global_route.odb $(BUILD)/6_3_detail
 	  $(OPENROAD) flow/detail_route.tcl,6_3_detail_route)
 	@grep -E "^(route:|antenna)|Total number of violations" $(LOGS)/6_3_detail_route.log | tail -4
 
+# Timing ECO on the routed database
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_detail_route.odb $(BUILD)/6_4_eco.stamp
+	$(call run_stage,IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/eco.tcl,6_4_eco)
+	@grep -E "^(slack|eco:)" $(LOGS)/6_4_eco.log
+
 # Fill, the final database, DEF and netlist
-$(BUILD)/6_final.odb: $(BUILD)/6_3_detail_route.odb $(BUILD)/6_final.stamp
+$(BUILD)/6_final.odb: $(BUILD)/6_4_eco.odb $(BUILD)/6_final.stamp
 	$(call run_stage,IN_DB=$< OUT_DB=$@ OUT_DEF=$(BUILD)/6_final.def OUT_NETLIST=$(BUILD)/6_final.v \
 	  REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/final.tcl,6_final)
 	@grep -E "^(slack|fill|Design area)" $(LOGS)/6_final.log

@@ -7,3 +7,6 @@ rel_slice_first_route_4,2026-12-25,a4923a2+,partition,6_final,26,0,0.7,0,0,4799,
 rel_top_place,2026-12-25,39d65af,top,4_global_place,-2.4,,,,,927,,ideal clock; func, shift and bist clean, capture misses by 2.4 ps on rst_n to relack_valid; 14,651 cells with port buffers
 rel_top_first_route_1,2026-12-25,36cb76d+,top,6_final,-26.5,-26.5,-122.5,0,43242,1975,86.4,sign-off FAIL (20 checks pass); hold misses at ports and in shift; V6 spacing in grid via stacks; 82 unconnected supply pins; lockup slews; gatesim assertion before reset
 rel_top_route_2,2026-12-25,013b24b+,top,6_final,10.8,0,-19.1,0,0,1857,86,flow report on extracted parasitics with the flow SDC (no sign-off); scan ports fixed; hold misses at TT and FF on slice-edge ports; 8 nets over 320 ps slew at SS; partition views of the previous slice layout
+rel_slice_rebuild_2,2026-12-25,fdc8740,partition,6_final,17.3,0,3.2,0,0,4754,54.6,sign-off OPEN: only ir (VSS 0.603% over the walks with M5 0.312 um every 5.4 um); record written
+rel_top_route_3,2026-12-25,1297850+,top,6_final,-9.2,-9.2,-5.9,0,0,2259,86.5,sign-off FAIL (26 checks pass): ir 2.94% VDD and 2.81% VSS against 1.8%; hold -5.9 ps at SS from u_slice6; capture output setup -9.2 ps rst_n to relack_valid; DRC and clocks pass; on rel_slice_rebuild_2
+rel_slice_rebuild_4,2026-12-25,61c6984,partition,6_final,-10.2,-10.2,5.2,0,0,4692,54.3,sign-off FAIL: drop 0.30% with M5 every 2.7 um; one endpoint rst_n to the walk gate ENA at -10.2 ps in func and capture at SS

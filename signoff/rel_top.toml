@@ -7,6 +7,7 @@ patience = 4
 # Partition views, written by make top-abstract
 [vars]
 views = "build/rel_slice_views"
+slice_gds = "build/rel_slice/6_final.gds"
 
 [files]
 synth = "build/rel_top/1_synth.v"
@@ -34,7 +35,7 @@ sdc = ["constraints/rel_top_bist.sdc"]
 name = "rel_slice"
 lef = "$views/rel_slice.lef"
 lib = { slow = "$views/rel_slice_SS.lib", typical = "$views/rel_slice_TT.lib", fast = "$views/rel_slice_FF.lib" }
-gds = "build/rel_slice/6_final.gds"
+gds = "$slice_gds"
 
 # The memories inside them
 [[macro]]

@@ -68,13 +68,17 @@ set signoff_config signoff/rel_top.toml
 set bump_pitch 50.0
 set bump_size 16.0
 set rail_width 0.018
-# M7 and M8 at 5.4 um: the drop analysis feeds a partition's whole current in at the middle
-# of its M6 straps, so the straps above must spread it from there.
-set m7_width 0.544
-set m7_pitch 5.4
-set m8_width 1.6
+# The drop analysis feeds a partition's whole current in at the middle of its M6 straps, so the
+# straps above must spread it from there. With 0.544 um M7 every 5.4 um, 1.6 um M8 and M9 and
+# 48 mW a partition, sign-off read 2.94% (VDD) against 1.8%, and our own estimate 2.87%. Widening
+# M7 did most, M9 and M8 the rest: M7 at 1.088 um every 2.7 um, M8 at 2.0 um and M9 at 4.0 um
+# gave 1.43% on both rails in the estimate. M7 is then nearly all supply, and the top's signals
+# stay below it.
+set m7_width 1.088
+set m7_pitch 2.7
+set m8_width 2.0
 set m8_pitch 5.4
-set m9_width 1.6
+set m9_width 4.0
 set m9_pair_spacing 8.0
 # M6 to M7 and M8 to M9 cuts at the deck's spacing, in the stacks from the rails too
 set m6_m7_cut_pitch 0.078
@@ -90,7 +94,9 @@ set place_padding 1
 set slew_margin 20
 set cap_margin 20
 set max_wire_length 100
-set setup_slack_margin 0.0
+# Routed and extracted, the second route lost 18 ps of setup and 11 ps of hold at SS against
+# the global route's estimate, so both repairs keep 20 ps in hand.
+set setup_slack_margin 20
 
 # clock tree
 # One corner a session: with two loaded, the register clock got the slow corner's latency up
@@ -105,7 +111,7 @@ set clock_slew_ss 80
 set delay_buffer BUFx4_ASAP7_75t_R
 # About one hold buffer a scan hop at the fast corner: 3,400 buffers, the default cap, were
 # not enough at a 10 ps margin.
-set hold_slack_margin 5
+set hold_slack_margin 20
 set hold_buffer_percent 40
 
 # global route

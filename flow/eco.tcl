@@ -1,0 +1,107 @@
+# Timing ECO on the routed partition, on extracted parasitics at both repair corners
+# Routed and extracted, the reset port's path into the walk branch's root gate missed setup at
+# SS by 10 ps in sign-off, and hold came out up to 18 ps below the global route's estimate.
+# The ECO is timed with the functional mode's constraints, in which bist_mode is held and its
+# path into the root gates (which the flow's constraints leave free) is not timed. Only the
+# nets of new, resized or moved cells are routed again. Our extraction read that path 15 ps
+# better than sign-off's, so setup is repaired to a 30 ps margin.
+source flow/asap7.tcl
+source $::env(SETTINGS)
+set_thread_count $thread_count
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+read_views $repair_corners 0
+set ::clock_tree_built 1
+read_sdc constraints/rel_slice_func.sdc
+set_wire_estimates
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach cell $dont_use_cells { set_dont_use [get_lib_cells $cell] }
+
+proc report_slack {label} {
+  foreach corner [string tolower $::repair_corners] {
+    set scene [sta::find_scene $corner]
+    puts [format "slack %s %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUT_DB)]_before.spef
+write_spef $spef
+foreach corner [string tolower $repair_corners] { read_spef -corner $corner $spef }
+report_slack extracted
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::before $name] && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+
+# Setup, then hold with the delay cells
+set eco_setup_margin 30
+set eco_hold_margin 5
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach cell $hold_cells { unset_dont_use [get_lib_cells $cell] }
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set worst [tcl::mathfunc::min {*}[lmap corner [string tolower $repair_corners] {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min] }]]
+  if {$worst >= $eco_hold_margin - 1} break
+}
+foreach cell $hold_cells { set_dont_use [get_lib_cells $cell] }
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] nets on changed cells"
+global_route -end_incremental
+
+# Every signal wire goes, the guides stay
+# With only the changed nets' wires taken out, the router broke the connectivity of untouched
+# nets around its repairs (checkConnectivity break on a dozen nets). Routed again from the
+# guides, the partition keeps its global routing and its timing within a few ps.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+detailed_route -droute_end_iter $route_end_iteration -verbose 0
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUT_DB)].spef
+write_spef $spef
+foreach corner [string tolower $repair_corners] { read_spef -corner $corner $spef }
+report_slack eco
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+write_db $::env(OUT_DB)

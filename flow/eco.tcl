@@ -97,11 +97,13 @@ detailed_route -droute_end_iter $route_end_iteration -verbose 0
 global_connect
 check_placement -verbose
 
+# Written before extraction, which drops the router's patches: read back from a database
+# written after it, ten M2 patches were missing from the GDS.
+write_db $::env(OUT_DB)
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(OUT_DB)].spef
 write_spef $spef
 foreach corner [string tolower $repair_corners] { read_spef -corner $corner $spef }
 report_slack eco
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
-
-write_db $::env(OUT_DB)

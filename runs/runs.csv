@@ -10,3 +10,5 @@ rel_top_route_2,2026-12-25,013b24b+,top,6_final,10.8,0,-19.1,0,0,1857,86,flow re
 rel_slice_rebuild_2,2026-12-25,fdc8740,partition,6_final,17.3,0,3.2,0,0,4754,54.6,sign-off OPEN: only ir (VSS 0.603% over the walks with M5 0.312 um every 5.4 um); record written
 rel_top_route_3,2026-12-25,1297850+,top,6_final,-9.2,-9.2,-5.9,0,0,2259,86.5,sign-off FAIL (26 checks pass): ir 2.94% VDD and 2.81% VSS against 1.8%; hold -5.9 ps at SS from u_slice6; capture output setup -9.2 ps rst_n to relack_valid; DRC and clocks pass; on rel_slice_rebuild_2
 rel_slice_rebuild_4,2026-12-25,61c6984,partition,6_final,-10.2,-10.2,5.2,0,0,4692,54.3,sign-off FAIL: drop 0.30% with M5 every 2.7 um; one endpoint rst_n to the walk gate ENA at -10.2 ps in func and capture at SS
+rel_slice_eco_1,2026-12-25,627f3c8,partition,6_final,26.7,0,6.5,0,9428,4692,54.3,sign-off FAIL: the ECO wrote its database after extraction; 10 M2 patches missing from the GDS and 9428 spacing and enclosure markers; timing passes
+rel_slice_eco_2,2026-12-25,e0aa6b6,partition,6_final,26.7,0,6.5,0,0,4692,54.3,SIGNOFF PASS: 28 checks pass; drop 0.300% VSS and 0.286% VDD; clock-pin slew 37.2 ps at TT; figures recorded in runs/signoff.csv

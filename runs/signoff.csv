@@ -10,15 +10,15 @@ rel_slice,bench_sustained_end_ns,10990
 rel_slice,bench_sustained_start_ns,5805
 rel_slice,bench_wb_per_kcycle,993
 rel_slice,bench_wb_per_kcycle_one_sector,1000
-rel_slice,cell_area_um2,4754
+rel_slice,cell_area_um2,4691.8
 rel_slice,core_area_um2,21364.7
 rel_slice,die_area_um2,22721.5
 rel_slice,excepted_endpoints,0
 rel_slice,exceptions,12
-rel_slice,hold_slack_ns,0.003192
+rel_slice,hold_slack_ns,0.006471
 rel_slice,period_ns,1.25
-rel_slice,power_mw,47.7835
-rel_slice,setup_slack_ns,0.017337
+rel_slice,power_mw,47.8236
+rel_slice,setup_slack_ns,0.026659
 rel_slice,synth_cells,25927
 rel_slice,timed_endpoints,49791
-rel_slice,wire_length_um,213170
+rel_slice,wire_length_um,214029

@@ -4,44 +4,58 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 ![rel_slice routed](runs/rel_slice_routed.png)
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS yet. The latest full run of `rel_slice` (rel_slice_first_route_4) ends in SIGNOFF OPEN: every check passes but `mutants` and `record`, which stand in `signoff/pending`. The layout figures below come from the runs named in the table, made with the RTL of commit `1b8ec49` (the RTL has not changed since) and, for run rel_slice_first_route_4, the flow scripts of the commit that adds that run to `runs/runs.csv`. The slice's bench, coverage and mutant figures come from commit `77f04ca` too, the top's bench and mutant figures from commit `4a02ea7`, and `runs/runs.csv` lists every layout run.
+**Status: not signed off.** `rel_slice` has SIGNOFF PASS; `rel_top` has not, so the block as a whole is not signed off. The latest runs, their commits and their results:
+
+* `rel_slice`: rebuilt from the frozen RTL with a denser M5 grid and a timing ECO on the routed database. Run rel_slice_eco_2 (commit `e0aa6b6`) ends in **SIGNOFF PASS**, all 28 checks passing in every mode and corner, and its figures are recorded in `runs/signoff.csv`.
+* `rel_top`: the latest full sign-off run is rel_top_route_3 (flow of commit `b345154`, on the partition of run rel_slice_rebuild_2). It ends in SIGNOFF FAIL with 26 checks passing, DRC, LVS, clocks, electrical, gate-level simulation and mutants among them. It fails on the static drop (2.94% VDD, 2.81% VSS against 1.8%), on two small slack misses (hold -5.9 ps at SS from `u_slice6`, capture-mode output setup -9.2 ps from `rst_n` to `relack_valid`), and on `record`; `levels` is open while the partition is not signed off. The top flow committed since then widens the M7, M8 and M9 grid (1.43% in our own drop estimate) and keeps 20 ps of setup and hold margin in its repairs; it has not yet been run to GDS. With the partition's newer views, the top's boundary timing moved by up to 24 ps (setup -23.8 ps at `sl7_wb_ready`, hold -6.5 ps at `sl3_secd_valid`, in a sign-off run stopped after its timing checks), so the top needs a new run from its clock tree on the final partition views.
+
+Figures below name their runs; `runs/runs.csv` lists every layout run and `runs/signoff.csv` holds sign-off's recorded figures.
 
 ## Targets and results
 
 | Target | Specification | `rel_slice` | `rel_top` | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns | slack at least 0 | +25.7 ps | not yet timed after routing | slice: run rel_slice_first_route_4 |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | +0.7 ps | not yet timed | slice: run rel_slice_first_route_4 |
-| Clock-pin slew at TT | at most 60 ps | 37.2 ps | not yet built | slice: run rel_slice_first_route_4 |
-| Writebacks and reports per 1,000 cycles | at least 950 each | 993 and 999 | 991 and 999 | bench workload runs |
-| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,593 logic cells | 6,953 after synthesis, 14,651 placed with port buffers | slice: run rel_slice_first_route_2; top: placement |
-| Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.8% after routing | 1,713 x 124 um core | run rel_slice_first_route_2; top floorplan |
-| SLVT share | at most 28% | 9.0% | 3.8% (before routing) | own Vt script |
-| Routing layers | M1 to M6 (partition), M1 to M7 (top) | M1 to M6, no router marker | not yet routed | run rel_slice_first_route_2 |
-| Static IR drop at full load | 0.6% partition, 1.8% top | 0.515% VDD (run 4) | 1.20% VDD, 1.05% VSS, own estimate with 20 mW a partition | sign-off runs; `make top-ir` |
-| Idle cell power / full load | at most 15% | 8.2% | not yet measured | own power script |
-| Report-only power / full load, with macros | at most 45% | 49.7% over the whole workload run, 37.3% over the walks | not yet measured | own power script |
-| DRC and LVS | clean | pass | not yet run | run rel_slice_first_route_2 |
-| Coverage (lines, branches) | 90% | 100%, 100% | not in CI yet | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | `signoff --only mutants` |
+| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | -9.2 ps (capture, `rst_n` to `relack_valid`) | slice: rel_slice_eco_2; top: rel_top_route_3 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | -5.9 ps (SS, `u_slice6/sts_rpt_event`) | as above |
+| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 57.4 ps | as above |
+| Writebacks and reports per 1,000 cycles | at least 950 each | 993 and 999 | 991 and 999 | sign-off bench, workload run |
+| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 20,600 placed with port and repair buffers | rel_slice_eco_2; rel_top_route_3 |
+| Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.3% after routing | 1,713 x 124 um core, 86.5% with the partitions | own utilization script |
+| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 3.5% | own Vt script |
+| Routing layers | M1 to M6 (partition), M1 to M7 (top) | M1 to M6 | M1 to M7 | sign-off routing check |
+| Static IR drop at full load (the walks) | 0.6% partition, 1.8% top | 0.300% VSS, 0.286% VDD | 2.94% VDD, 2.81% VSS | as above |
+| Idle cell power / full load | at most 15% | 6.3% | not measured (own script, see below) | own power script, rel_slice_eco_2 |
+| Report-only power / full load, with macros | at most 45% | 42.3% (macros from the specification's figures, an estimate) | not measured | own power script |
+| DRC and LVS | clean | pass | pass | as above |
+| Coverage (lines, branches) | 90% | 100%, 100% | 99.4%, 98.6% | sign-off coverage, also in CI |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | sign-off mutants, also in CI |
 
 ## What is closed and what is open
 
 Closed:
 
 * The specification (`doc/interface.rst`), the plan with its budgets (`doc/plan.rst`), the design review table with the cases of both reviews (`doc/design_review.rst`) and the two Murphi models (`doc/model_check.rst`, `make model`).
-* Full RTL of both levels at full size (104 macros), the Python reference model, and both benches passing every run on the RTL, with the throughput figures above.
-* `rel_slice` from RTL to GDS with its designed floorplan (banks in four facing pairs on the north edge, writeback macros above their pin groups on the south edge, 853 slice pins in the frozen order of `flow/rel_slice.pins`).
-* `rel_top` synthesized with the partitions as blocks, floorplanned with its M7, M8 and M9 mesh and bump sources, and placed. Its early sign-off passes.
+* Full RTL of both levels at full size (104 macros), the Python reference model, and both benches passing every run on the RTL and on the netlists, with the throughput figures above. Both levels meet their mutant and coverage bars, and coverage runs in CI.
+* RTL freeze at commit `3d6b427` (Sabahel-REL plan, RTL freeze), with the slice-edge pin order of `flow/rel_slice.pins`.
+* `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS (run rel_slice_eco_2).
+* `rel_top` from RTL to GDS: the eight partitions as hardened blocks from the routed `rel_slice`, the balanced trunk to their clock pins, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, and routing on M1 to M7.
+* `make signoff` rebuilds both levels to GDS and runs the sign-off command and the own checks. Its stages were run one by one here (`make gds views`, the top's stages, the sign-off runs and the own checks); the one command has not yet been run from a clean checkout.
 
-Open (each miss stands in `signoff/pending`):
+Open (each miss stands in `signoff/pending` with its figure):
 
-* `rel_slice` hold at FF is met by only 0.7 ps, and the root clock gates sit about 300 ps above their registers, so port enables into them (`rst_n`, `bist_mode`) have little slack. `runs/signoff.csv` has no recorded row yet.
-* The mutant bar of `rel_slice` (25 of 30, bar 26). The survivors change only clock-branch activity and row-buffer timing, and no port-level test has been found for them yet. `rel_top` meets its bars (26 of 30 and 19 of 20) since its bench injects memory faults for BIST.
-* Report-only power of `rel_slice` is over 45% when full load is averaged over the whole workload run, because the run includes reset, preload and sweeps. The sign-off power window is not yet set to the walks.
-* `clk_reg` gets a short pulse when `scan_en` falls while `clk` is high (own clock-edge check). The clock multiplexer or the test timing has to change.
-* `rel_top` clock tree, routing, GDS and full sign-off, flat timing across both levels, and the top's power ratios.
-* RTL freeze has not been declared.
+* `rel_top`: the static drop (2.94% against 1.8%), two small slack misses, and the record of its sign-off figures in rel_top_route_3; the boundary timing against the final partition views. The next run starts from the top's clock tree on the final views, with the committed wider grid and repair margins. The grid change made global routing of the top take 948 s against 86 s; keeping the dense M7 over the partitions alone, where their current enters, is the next thing to try if that slows the flow too much.
+* The top's sign-off configuration sets no power window, so its power and drop average the whole workload run, unlike the partition's.
+* Own checks (`make own-checks`), run on the databases of rel_top_route_3 and rel_slice_eco_2: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, and the partition's power ratios pass. Two fail and stand in `signoff/pending`. Flat timing across both levels reads setup -125.1 ps at SS in func and capture, at `sl7_wb_ready` into the partition: flat, the port's budget is taken from the mean clock arrival over every register of both levels (948 ps, the partitions' flops dominate) rather than over the top's (830 ps), so the top's port budgets and the flat reference disagree by about 120 ps. For the same reason flat hold misses by 19.6 ps at FF at the port `sl2_rpt_set[6]`, while every register-to-register path of the two levels meets hold (+6.4 ps at SS). Port budgets referenced to a clock arrival that both analyses share are the next step. The top's power ratios cannot be computed yet, since the netlist simulation gives activity to 76.9% of the top's pins, under the 95% the script demands.
+
+Known weaknesses, found by the benches, the probes or by reasoning:
+
+* Five mutants of `rel_slice` survive on the default draw, within the bars: two keep a clock branch running (`slice_ctrl` filter activity, the walk hold reload), one rewrites the already zero row of the last sweep (`zero_now`), and two (`preclean`, `clean_hint`) only move `rpt_ready` while more than four scopes share a bank's row buffer, for which the specification gives no rate. Their port traces are identical to the design's over all twelve slice runs.
+* The 7-cycle visibility bound is checked through `sts_exact` in the saturation run (6 cycles measured, 8 allowed by the bench for the output register) and in the bank Murphi model; no RTL assertion states it.
+* The Murphi bank model lets a missed probe take no entry while the RTL installs the row; that variant is not model-checked.
+* Sign-off takes the macros' power from their Liberty views, far above the specification's figures, so its drop figures are pessimistic for the macros. The macro models are abstract and typical-only, so every power and drop figure that includes them is an estimate.
+* The slice's hold slack is small (+6.5 ps, see the table), and flat timing can read hold inside a block a few ps worse than the block alone.
+* The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router.
+* The tester must change `scan_en` only while `clk` is low (interface specification, Clocks and resets); a fall while `clk` is high cuts the last shift pulse of `clk_reg` short.
 
 ## Building and checking
 
@@ -49,14 +63,14 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks that continuous integration runs (about 20 minutes): the model self-test, `signoff --only lock,design,bench,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
-| `make place`, `make final`, `make gds` | `rel_slice` through placement, routing and GDS, stage by stage, each stage keyed to the content of its inputs |
-| `make views` | The partition's abstract LEF and a Liberty view for each corner |
-| `make top-place` and the other `top-*` targets | The same for `rel_top` |
+| `make check` | The landing checks that continuous integration runs (about 25 minutes): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
+| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work |
+| `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
+| `make top-place`, `make top-gds` and the other `top-*` targets | The same for `rel_top` |
+| `make signoff-slice`, `make top-signoff` | The sign-off command on one level |
 | `make tb-slice`, `make -f tb/top.mk top-bench` | The two benches as sign-off runs them |
 | `make model` | The two Murphi models (release protocol, bank pipeline) |
-| `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios, Vt share and utilization, flat timing |
-| `signoff run signoff/rel_slice.toml` | Full sign-off of a level, after its GDS exists |
+| `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios, Vt share and utilization, flat timing; `make own-checks-bad` shows each failing on a damaged input |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 
@@ -69,6 +83,6 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, and the frozen pin order `flow/rel_slice.pins` |
 | `signoff/` | Sign-off configurations, the specification's limits, and the pending list |
-| `scripts/` | The floorplan checker, the landing checks and the own sign-off scripts |
+| `scripts/` | The floorplan checker, the landing checks, `make signoff` and the own sign-off scripts |
 | `doc/` | The plan, the interface specification, the design review, the model checks |
-| `runs/` | The run table, run records, layout pictures and report excerpts |
+| `runs/` | The run table, run records, layout pictures, report excerpts and sign-off's recorded figures (`runs/signoff.csv`) |

@@ -9,7 +9,7 @@ OWN_MODELS := $(OWN_CELLS) scripts/own/cells.sv scripts/own/macros.v
 OWN_LEVELS := rel_slice rel_top
 # The specification's limit of SLVT cells (Sabahel-REL plan, section Vt)
 OWN_SLVT_LIMIT_PCT := 28
-OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing
+OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing own-ir-total
 
 # Newest database of a level
 own_newest_db = $(shell ls -t build/$(1)/[0-9]_*.odb 2>/dev/null | head -1)
@@ -105,3 +105,10 @@ own-flat-timing:
 
 own-flat-timing-bad:
 	@$(call own_bad,$(PYTHON) scripts/own/flat_timing.py --damage --out $(OWN)/bad/flat_timing,flat_timing,^FAIL .*setup WNS)
+
+# 7. Drop from the bumps to a partition's cells at 1.25 times full load, both levels' sign-off runs added
+own-ir-total:
+	$(PYTHON) scripts/own/ir_total.py
+
+own-ir-total-bad:
+	@$(call own_bad,$(PYTHON) scripts/own/ir_total.py --damage,ir_total,^FAIL VDD)

@@ -45,7 +45,8 @@ Open (each miss stands in `signoff/pending` with its figure):
 
 * `rel_top`: the static drop (2.94% against 1.8%), two small slack misses, and the record of its sign-off figures in rel_top_route_3; the boundary timing against the final partition views. The next run starts from the top's clock tree on the final views, with the committed wider grid and repair margins. The grid change made global routing of the top take 948 s against 86 s; keeping the dense M7 over the partitions alone, where their current enters, is the next thing to try if that slows the flow too much.
 * The top's sign-off configuration sets no power window, so its power and drop average the whole workload run, unlike the partition's.
-* Own checks (`make own-checks`), run on the databases of rel_top_route_3 and rel_slice_eco_2: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, and the partition's power ratios pass. Two fail and stand in `signoff/pending`. Flat timing across both levels reads setup -125.1 ps at SS in func and capture, at `sl7_wb_ready` into the partition: flat, the port's budget is taken from the mean clock arrival over every register of both levels (948 ps, the partitions' flops dominate) rather than over the top's (830 ps), so the top's port budgets and the flat reference disagree by about 120 ps. For the same reason flat hold misses by 19.6 ps at FF at the port `sl2_rpt_set[6]`, while every register-to-register path of the two levels meets hold (+6.4 ps at SS). Port budgets referenced to a clock arrival that both analyses share are the next step. The top's power ratios cannot be computed yet, since the netlist simulation gives activity to 76.9% of the top's pins, under the 95% the script demands.
+* The power of the memory BIST run (design review R10) is not yet computed by the own power script; the bench's BIST runs check only function.
+* Own checks (`make own-checks`), run on the databases of rel_top_route_3 and rel_slice_eco_2: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, and the partition's power ratios pass. Three fail and stand in `signoff/pending`. The total drop from the bumps to a partition's cells at 1.25 times full load, both levels' sign-off drops added, is 4.03% on VDD and 3.88% on VSS against 3%, most of it in the top's grid. Flat timing across both levels reads setup -125.1 ps at SS in func and capture, at `sl7_wb_ready` into the partition: flat, the port's budget is taken from the mean clock arrival over every register of both levels (948 ps, the partitions' flops dominate) rather than over the top's (830 ps), so the top's port budgets and the flat reference disagree by about 120 ps. For the same reason flat hold misses by 19.6 ps at FF at the port `sl2_rpt_set[6]`, while every register-to-register path of the two levels meets hold (+6.4 ps at SS). Port budgets referenced to a clock arrival that both analyses share are the next step. The top's power ratios cannot be computed yet, since the netlist simulation gives activity to 76.9% of the top's pins, under the 95% the script demands.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
@@ -63,14 +64,14 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks that continuous integration runs (about 25 minutes): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
+| `make check` | The landing checks that continuous integration runs (16 minutes on a clean checkout of commit `627f3c8`): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
 | `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
 | `make top-place`, `make top-gds` and the other `top-*` targets | The same for `rel_top` |
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |
 | `make tb-slice`, `make -f tb/top.mk top-bench` | The two benches as sign-off runs them |
 | `make model` | The two Murphi models (release protocol, bank pipeline) |
-| `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios, Vt share and utilization, flat timing; `make own-checks-bad` shows each failing on a damaged input |
+| `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios, Vt share and utilization, flat timing, total drop; `make own-checks-bad` shows each failing on a damaged input |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 

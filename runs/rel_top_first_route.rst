@@ -88,4 +88,4 @@ Our flat timing script read both levels' final netlists and parasitics (top of r
    PASS shift SS: setup WNS 4209.9 ps, hold WNS 6.9 ps
    FAIL func FF: setup WNS 190.8 ps, hold WNS -19.6 ps
 
-Both misses start at top ports (``sl7_wb_ready`` for setup, ``sl2_rpt_set[6]`` for hold). Flat, the ports' budgets are placed by the mean clock arrival over every register of both levels, 948 ps at SS, where the partitions' flops dominate, and not over the top's own registers and partition pins (830 ps), so the reference moves by about 120 ps. Register-to-register paths across the boundary meet setup and hold.
+Both misses start at top ports (``sl7_wb_ready`` for setup, ``sl2_rpt_set[6]`` for hold). Flat, the ports' budgets are placed by the mean clock arrival over every register of both levels, 948 ps at SS, where the partitions' flops dominate, and not over the top's own registers and partition pins (830 ps), so the reference moves by about 120 ps. Only the worst path of each mode and corner was read, so paths between registers were not examined one by one.

@@ -71,11 +71,14 @@ set rail_width 0.018
 # The drop analysis feeds a partition's whole current in at the middle of its M6 straps, so the
 # straps above must spread it from there. With 0.544 um M7 every 5.4 um, 1.6 um M8 and M9 and
 # 48 mW a partition, sign-off read 2.94% (VDD) against 1.8%, and our own estimate 2.87%. Widening
-# M7 did most, M9 and M8 the rest: M7 at 1.088 um every 2.7 um, M8 at 2.0 um and M9 at 4.0 um
-# gave 1.43% on both rails in the estimate. M7 is then nearly all supply, and the top's signals
-# stay below it.
-set m7_width 1.088
-set m7_pitch 2.7
+# M7 did most, M9 and M8 the rest. Over the partitions M7 is 1.088 um every 2.7 um and nearly all
+# supply; over the strip it stays at 0.544 um every 5.4 um, because there the dense straps' via
+# stacks down to M2 blocked the top's logic and global routing took 948 s against 86 s. This
+# estimate read 1.48% (VDD) and 1.33% (VSS).
+set m7_width 0.544
+set m7_pitch 5.4
+set slice_m7_width 1.088
+set slice_m7_pitch 2.7
 set m8_width 2.0
 set m8_pitch 5.4
 set m9_width 4.0

@@ -45,9 +45,12 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Partitions: their M6 straps meet the M7 straps above them
+# Partitions: dense M7 straps over their M6 straps
 define_pdn_grid -name partitions -macro -cells $slice_design -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width $slice_m7_width -pitch $slice_m7_pitch \
+  -offset [expr {$slice_m7_pitch / 4 - $slice_m7_width / 2}] -spacing [expr {$slice_m7_pitch / 2 - $slice_m7_width}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 

@@ -74,8 +74,10 @@ $(TOP_BUILD)/1_synth.stamp: FORCE
 	@STAMP_TEXT="$(TOOL_VERSIONS)" flow/stamp.sh $@ $(TOP_INPUTS) flow/top/synth.tcl flow/abc.script $(TOP_RTL_FILES)
 $(TOP_BUILD)/2_floorplan.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/floorplan.tcl flow/rel_slice.pins
+# The grid checks sign-off's power sources against its own, so only those lines count
 $(TOP_BUILD)/3_pdn.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/pdn.tcl signoff/rel_top.toml
+	@mkdir -p $(TOP_BUILD) && sed -n '/^sources\./,/^]/p' signoff/$(TOP_DESIGN).toml > $(TOP_BUILD)/signoff_sources.txt
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/pdn.tcl $(TOP_BUILD)/signoff_sources.txt
 $(TOP_BUILD)/4_scan.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/scan.tcl
 $(TOP_BUILD)/5_1_global_place.stamp: FORCE

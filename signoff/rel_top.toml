@@ -128,9 +128,12 @@ output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Power: VDD and VSS bumps alternate on a 50 um checkerboard, three points under each pad
+# Power over the sustained walks, all eight slices walking and reporting: the specification's full load.
+# VDD and VSS bumps alternate on a 50 um checkerboard, three points under each pad.
 [power]
 mode = "func"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 sources.VDD = [
   ["M9", 4.800, 8.907],
   ["M9", 4.800, 14.240],

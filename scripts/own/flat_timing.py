@@ -45,7 +45,16 @@ if missing:
 libraries = sorted(str(path) for path in Path("build/lib").glob("asap7sc7p5t_*_nldm_2*.lib"))
 platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
 macros = [str(platform / "fakeram_256x64.lib"), str(platform / "fakeregfile_64x64.lib")]
-modes = {mode["name"]: mode["sdc"] for mode in tomllib.loads(Path(args.config).read_text())["mode"]}
+modes = [mode["name"] for mode in tomllib.loads(Path(args.config).read_text())["mode"]]
+
+# The top's constraints as its sign-off run resolved them. Each port budget there counts from a
+# register of the top's own, near their mean clock arrival. Read flat, the same SDC would pick a
+# register near the mean of every register of both levels, which sits about 120 ps later.
+resolved = {(mode, corner): Path(args.top_out) / "timing" / mode / corner / "effective.sdc"
+            for mode in modes for corner in CORNERS}
+absent = [str(path) for path in resolved.values() if not path.exists()]
+if absent:
+    fail("the top's sign-off run has no resolved constraints: " + ", ".join(absent))
 
 failures = 0
 for corner in CORNERS:
@@ -61,9 +70,9 @@ for corner in CORNERS:
         slice_spef = damaged
         print(f"damage: {corner} capacitances of the partition twenty times over")
     libs = [path for path in libraries if f"_{corner}_" in path] + macros
-    for mode, sdc in modes.items():
+    for mode in modes:
         environment = dict(os.environ, LIBS=" ".join(libs), SLICE_OUT=args.slice_out, TOP_OUT=args.top_out,
-                           SLICE_SPEF=str(slice_spef), MODE=mode, CORNER=corner, SDC=" ".join(sdc))
+                           SLICE_SPEF=str(slice_spef), MODE=mode, CORNER=corner, SDC=str(resolved[mode, corner]))
         log = out / f"{mode}_{corner}.log"
         try:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit",

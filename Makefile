@@ -173,8 +173,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/6_final.gds.stamp
 # Views for the top: abstract, and Liberty of each corner from a session of its own
 PARTITION_CORNERS := SS TT FF
 views: $(VIEW_BUILD)/$(PARTITION).lef $(PARTITION_CORNERS:%=$(VIEW_BUILD)/$(PARTITION)_%.lib)
-$(VIEW_BUILD)/$(PARTITION)_%.lib: $(BUILD)/6_final.odb $(VIEW_BUILD)/views.stamp $(LIB_STAMP)
-	$(call run_stage,IN_DB=$< VIEW_CORNER=$* OUT_LIB=$@ $(OPENROAD) flow/views.tcl,views_$*)
+# Timing views take the parasitics of the partition's sign-off run
+SLICE_SIGNOFF_SPEF := build/signoff/$(PARTITION)/parasitics
+$(SLICE_SIGNOFF_SPEF)/%.spef:
+	@echo "no sign-off parasitics $@: run make signoff-slice first"; exit 1
+$(VIEW_BUILD)/$(PARTITION)_%.lib: $(BUILD)/6_final.odb $(VIEW_BUILD)/views.stamp $(LIB_STAMP) $(SLICE_SIGNOFF_SPEF)/%.spef
+	$(call run_stage,IN_DB=$< VIEW_CORNER=$* OUT_LIB=$@ IN_SPEF=$(SLICE_SIGNOFF_SPEF)/$*.spef $(OPENROAD) flow/views.tcl,views_$*)
 	@grep "^view:" $(LOGS)/views_$*.log
 $(VIEW_BUILD)/$(PARTITION).lef: $(BUILD)/6_final.odb $(VIEW_BUILD)/views.stamp
 	$(call run_stage,IN_DB=$< OUT_LEF=$@ $(OPENROAD) flow/views.tcl,views_lef)

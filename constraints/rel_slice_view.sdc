@@ -3,3 +3,7 @@
 # and a driving cell on the clock port would be counted into every arc.
 create_clock -name clk_core -period 1250 [get_ports clk]
 set_propagated_clock [get_clocks clk_core]
+
+# OpenSTA's write_timing_model leaves set_timing_derate out of the setup and hold values, so
+# the partition's own clock and data paths inside those values carry no on-chip variation.
+# The top reads them at face value, and flat timing covers the difference.

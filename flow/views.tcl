@@ -18,9 +18,11 @@ set corner $::env(VIEW_CORNER)
 read_views $corner 0
 read_sdc constraints/${design}_view.sdc
 
-# Extracted parasitics of the final layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Sign-off's parasitics of the final layout
+# With OpenROAD's own extraction the clock of the partition's registers came up to 40 ps early
+# at FF against sign-off's, and the top then read hold at the slice edge 50 ps better than flat
+# timing did.
+read_spef $::env(IN_SPEF)
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT_LIB)
 puts "view: $::env(OUT_LIB) at $corner from $::env(IN_DB)"

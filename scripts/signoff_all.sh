@@ -26,9 +26,10 @@ step() {
   grep -E "^SIGNOFF " "build/signoff_all/$name.log" | tail -1 || true
 }
 
-# Partition
-step slice_gds make gds views
+# Partition; its timing views take the parasitics of its sign-off run
+step slice_gds make gds
 step slice_signoff make signoff-slice
+step slice_views make views
 
 # Top, on the partition's views and GDS
 step top_gds make top-gds

@@ -1,5 +1,5 @@
 # Flat timing of rel_top with its partitions' netlists and parasitics: one mode, one corner
-# LIBS, SLICE_OUT, TOP_OUT, SLICE_SPEF, SDC, MODE, CORNER
+# LIBS, SLICE_OUT, TOP_OUT, SLICE_SPEF, SDC (the top's resolved constraints), MODE, CORNER
 # timing groups on output pins of a few cells
 suppress_msg 1212
 foreach lib $::env(LIBS) { read_liberty $lib }
@@ -13,8 +13,10 @@ set copies [get_cells -filter "ref_name == rel_slice" *]
 if {[llength $copies] != 8} { puts "FAIL [llength $copies] partitions linked, not 8"; exit 1 }
 foreach copy $copies { read_spef -path [get_full_name $copy] $::env(SLICE_SPEF) }
 
-set ::clock_tree_built 1
-foreach sdc $::env(SDC) { read_sdc $sdc }
+# The resolved constraints were written in ns and fF, the kit's Liberty counts in ps
+set_cmd_units -time ns -capacitance fF
+read_sdc $::env(SDC)
+set_cmd_units -time ps -capacitance fF
 # Macro views are typical only, as in the partition's SDC
 set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells

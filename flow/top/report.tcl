@@ -10,6 +10,16 @@ read_views $corner 0
 read_liberty [slice_liberty $corner]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+
+# Cut resistances as sign-off extracts them
+# The database has none. In the partition, extraction without them put the register clock up
+# to 40 ps early at FF against sign-off's.
+set handle [open $platform_dir/setRC.tcl]
+set rc_text [read $handle]
+close $handle
+foreach {line name kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $rc_text] {
+  [[ord::get_db_tech] findLayer $name] setResistance [expr {$kilohms * 1000}]
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(IN_DB)]_$corner.spef

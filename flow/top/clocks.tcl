@@ -40,17 +40,23 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count * 1e12}]
 }
 
-# The view's latency: its longest rising clock path
-# The partition's port registers stand at the late end of its tree: at the fast corner the
-# slice inputs' hold arcs reached 195 ps past the clock pin, with the longest path at 202.
+# The view's latency: midway between its shortest and longest rising clock path
+# That is the mean arrival of the partition's registers within 5 ps at every corner, which its
+# own port budgets count from. Balanced to the longest path instead (476 ps at SS against a
+# mean of 411), the top's registers and with them its port budgets stood 65 ps late, and the
+# slice inputs missed setup by 18 ps after the tree.
 proc view_latency {corner} {
   set handle [open [slice_liberty $corner]]
   set text [read $handle]
   close $handle
-  if {![regexp "timing_type : max_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
-    error "[slice_liberty $corner] has no max_clock_tree_path"
+  set values {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+      error "[slice_liberty $corner] has no ${kind}_clock_tree_path"
+    }
+    lappend values $value
   }
-  return $value
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 # Case analysis of the functional or the shift clock of the register domain

@@ -100,13 +100,23 @@ if level == "rel_top":
     if not partition_figures.exists():
         fail(f"no figures of the partition's own runs in {args.partition}: run rel_slice first")
     partition = json.loads(partition_figures.read_text())
+    if missing := sorted(set(RUNS["rel_slice"]) - set(partition)):
+        fail(f"{partition_figures} has no figures for {', '.join(missing)}: run rel_slice again")
     print(f"partitions: cells from {partition_figures}")
 
-# Netlist and bench; at the top the partitions are RTL
+# Netlist, the mode's port drivers and loads, and bench; at the top the partitions are RTL
 settings = f"flow/settings/{level}.tcl"
 environment = dict(os.environ, IN_DB=str(database), SETTINGS=settings)
 run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", "scripts/own/power.tcl"], out / "netlist.log",
-    args.timeout, env=dict(environment, OUT_NETLIST=str(out / "netlist.v")))
+    args.timeout, env=dict(environment, OUT_NETLIST=str(out / "netlist.v"), OUT_SDC=str(out / "mode.sdc"),
+                            SDC=f"constraints/{level}_func.sdc"))
+if not (out / "mode.sdc").exists():
+    fail(f"no constraints written for {level} (see {out / 'netlist.log'})")
+mode = (out / "mode.sdc").read_text().replace("\\\n", " ")
+ports = re.findall(r"^set_(?:load|drive|driving_cell|input_transition) .*\n", mode, re.M)
+if not ports:
+    fail(f"no port drivers or loads in {out / 'mode.sdc'}")
+(out / "ports.sdc").write_text("".join(ports))
 rtl = json.loads(Path("designs/rel_slice.json").read_text())["files"] if level == "rel_top" else []
 (out / "bind.sv").write_text(f"bind {bench['top']} power_window_probe window {bench['probe']};\n")
 run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j", "2", "--top-module", bench["top"],
@@ -124,7 +134,10 @@ def simulate(name, test, window, start=0):
                 f"+period_ns={PERIOD_NS}", f"+power_window={window}", f"+power_start={start}",
                 f"+power_vcd={out / name}.vcd"], log, args.timeout)
     if window == "whole":
-        cycles = int(re.search(r"power window whole run of (\d+) cycles", text)[1])
+        found = re.search(r"power window whole run of (\d+) cycles", text)
+        if not found:
+            fail(f"the {test} run gave no length (see {log})")
+        cycles = int(found[1])
         if "BENCH PASS" not in text:
             fail(f"the {test} run fails on the netlist (see {log})")
     else:
@@ -147,17 +160,21 @@ def cell_power(name):
     """Standard-cell power in mW of a window's waveform; partitions inside the top count apart."""
     text = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", "scripts/own/power.tcl"],
                out / f"{name}_power.log", args.timeout,
-               env=dict(environment, VCD=f"{out / name}.vcd", SCOPE=f"{bench['top']}/dut",
-                        SDC=f"constraints/{level}_func.sdc", SPEF=spef))
+               env=dict(environment, VCD=f"{out / name}.vcd", SCOPE=f"{bench['top']}/dut", SPEF=spef,
+                        PORTS=str(out / "ports.sdc"), PERIOD_PS=str(round(1000 * PERIOD_NS)), VIEWS=str(out),
+                        UNANNOTATED=str(out / f"{name}_unannotated.txt")))
     rows = {row[0]: float(row[4]) for row in (line.split() for line in text.splitlines())
             if len(row) >= 5 and row[0] in ("Macro", "Pad", "Total")}
-    annotated = re.search(r"^activity: (\d+) of (\d+) pins", text, re.M)
+    annotated = re.search(r"^activity: (\d+) of (\d+) pins, (\d+) of them without a transition$", text, re.M)
     if "Total" not in rows or not annotated:
         fail(f"no power report for {name} (see {out / name}_power.log)")
     # as sign-off's power: 95% of the pins take their activity from the simulation
     share = int(annotated[1]) / int(annotated[2])
+    print(f"{name}: the waveform gives the activity of {annotated[1]} of {annotated[2]} pins ({100 * share:.1f}%), "
+          f"{annotated[3]} of them without a transition in the window")
     if share < 0.95:
-        fail(f"the {name} waveform gives the activity of {100 * share:.1f}% of the pins, not 95%")
+        fail(f"the {name} waveform gives the activity of {100 * share:.1f}% of the pins, not 95% "
+             f"(see {out / name}_unannotated.txt)")
     return 1e3 * (rows["Total"] - rows.get("Macro", 0.0) - rows.get("Pad", 0.0))
 
 

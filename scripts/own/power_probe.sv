@@ -1,5 +1,5 @@
 // Activity window and macro enable duty of the power runs
-// +power_window: whole, or after_reset, reports or writebacks, with +power_start and +power_length
+// +power_window: whole, or after_reset, reports, writebacks or bist, with +power_start and +power_length
 
 package power_window;
   bit open = 1'b0;
@@ -10,7 +10,8 @@ module power_window_probe (
   input logic rst_n,
   input logic engine_active,
   input logic reports_preloaded,
-  input logic writeback
+  input logic writeback,
+  input logic bist_operation
 );
   import power_window::*;
   string window = "whole";
@@ -19,6 +20,7 @@ module power_window_probe (
   int length = 1000;
   int cycles = 0;
   int opened = -1;
+  int bist_run = 0;
   bit reset_seen = 1'b0;
   bit triggered = 1'b0;
 
@@ -33,12 +35,15 @@ module power_window_probe (
   always @(posedge clk) begin
     cycles <= cycles + 1;
     reset_seen <= reset_seen | !rst_n;
+    bist_run <= bist_operation ? bist_run + 1 : 0;
     // events count once the reset has been applied and released
     if (reset_seen && rst_n) begin
       case (window)
         "after_reset": triggered <= triggered | engine_active;
         "reports":     triggered <= triggered | reports_preloaded;
         "writebacks":  triggered <= triggered | writeback;
+        // 256 operations in a row are a March element; the benches' single test reads are shorter
+        "bist":        triggered <= triggered | (bist_run >= 256);
         default:       triggered <= 1'b0;
       endcase
     end

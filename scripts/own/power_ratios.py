@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Idle and report-only power against full load: cells from OpenROAD, macros from the specification's figures."""
+"""Idle, report-only and memory BIST power against full load: cells from OpenROAD, macros from the specification's
+figures."""
 import argparse
 import json
 import os
@@ -18,20 +19,26 @@ MACROS = ("fakeram_256x64", "fakeregfile_64x64")
 BENCHES = {
     "rel_slice": dict(top="rel_slice_tb", files=["tb/rel_tb_pkg.sv", "tb/l2_slice_model.sv", "tb/rel_slice_tb.sv"],
                       probe="(.clk(clk), .rst_n(rst_n), .engine_active(eng_active), "
-                            ".reports_preloaded(preload_done), .writeback(wb_valid && wb_ready))", copies=1),
+                            ".reports_preloaded(preload_done), .writeback(wb_valid && wb_ready), "
+                            ".bist_operation(bist_mode && bist_valid))", copies=1),
     "rel_top": dict(top="rel_top_tb", files=["tb/l2_slice_model.sv", "tb/rel_top_tb.sv"],
                     probe="(.clk(clk), .rst_n(rst_n), .engine_active(eng_active[0]), "
-                          ".reports_preloaded(model_preload_done[0]), .writeback(wb_valid[0] && wb_ready[0]))",
+                          ".reports_preloaded(model_preload_done[0]), .writeback(wb_valid[0] && wb_ready[0]), "
+                          ".bist_operation(dut.u_slice0.bist_mode && dut.u_slice0.bist_valid))",
                     copies=8),
 }
 # Windows of 1,000 cycles: bench test, the event that opens the window, cycles after that event
+# The BIST window opens about 760 cycles into March C- on group 0, banks 0 and 1, and stays in its
+# read-write elements: a bank pair at one operation a cycle is the busiest part of the run.
 RUNS = {
     "rel_slice": {"idle": ("idle", "after_reset", 100), "report_only": ("report_only", "reports", 100),
-                  "full_load": ("workload", "writebacks", 100)},
+                  "full_load": ("workload", "writebacks", 100), "bist": ("bist", "bist", 500)},
     # the top's report-only run offers reports for 4,000 cycles from its start
     "rel_top": {"idle": ("idle", "after_reset", 500), "report_only": ("report_only", "after_reset", 1500),
-                "full_load": ("workload", "writebacks", 100)},
+                "full_load": ("workload", "writebacks", 100), "bist": ("bist", "bist", 500)},
 }
+# A bank under test is enabled in nearly every cycle of the BIST window
+BIST_BANK_DUTY = 0.9
 
 
 def fail(message):
@@ -128,7 +135,7 @@ run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j",
 
 
 def simulate(name, test, window, start=0):
-    """Macro power in mW from the enable duty; a window's waveform."""
+    """Macro power in mW from the enable duty, and the banks' duties; a window's waveform."""
     log = out / f"{name}.log"
     text = run([str(out / "obj" / "bench"), "+verilator+seed+1", "+verilator+rand+reset+2", f"+test={test}",
                 f"+period_ns={PERIOD_NS}", f"+power_window={window}", f"+power_start={start}",
@@ -149,11 +156,14 @@ def simulate(name, test, window, start=0):
     if len(duties) != 13 * bench["copies"]:
         fail(f"{len(duties)} macros counted in the {test} run")
     macros = 0.0
+    banks = []
     for ports, first, second in duties:
         active, duty = (BANK_MW, int(first) / cycles) if ports == "1" else \
             (REGISTER_FILE_MW, (int(first) + int(second)) / 2 / cycles)
         macros += MACRO_IDLE_MW + (active - MACRO_IDLE_MW) * duty
-    return macros, cycles
+        if ports == "1":
+            banks.append(duty)
+    return macros, cycles, banks
 
 
 def cell_power(name):
@@ -179,14 +189,17 @@ def cell_power(name):
 
 
 # Full load: macros over the whole workload run, as sign-off's power covers it
-full_macros, cycles = simulate("workload_whole", "workload", "whole")
+full_macros, cycles, _ = simulate("workload_whole", "workload", "whole")
 print(f"full load: macros {full_macros:.3f} mW from the enable duty over the whole workload run ({cycles} cycles)")
 figures = {}
 for name, (test, window, start) in RUNS[level].items():
     if name == "report_only" and args.damage:
         test, window, start = RUNS[level]["full_load"]
         print("damage: the report-only window lies on the walks")
-    macros, cycles = simulate(name, test, window, start)
+    macros, cycles, banks = simulate(name, test, window, start)
+    if name == "bist" and sum(duty >= BIST_BANK_DUTY for duty in banks) != 2 * bench["copies"]:
+        fail(f"the BIST window finds {sum(duty >= BIST_BANK_DUTY for duty in banks)} banks under test, "
+             f"not one pair in each of {bench['copies']} partitions")
     cells = cell_power(name)
     text = f"{name}: cells {cells:.3f} mW, macros {macros:.3f} mW over {cycles} cycles of the {test} run"
     if partition:
@@ -200,16 +213,22 @@ if args.placed:
     full_cells, full_macros = figures["full_load"]
 else:
     print(f"note: over the walk window as full load, idle cells would be "
-          f"{100 * figures['idle'][0] / figures['full_load'][0]:.1f}% and report-only {100 * walk:.1f}%")
+          f"{100 * figures['idle'][0] / figures['full_load'][0]:.1f}%, report-only {100 * walk:.1f}% "
+          f"and memory BIST {100 * sum(figures['bist']) / sum(figures['full_load']):.1f}%")
 (out / "figures.json").write_text(json.dumps(figures, indent=1))
 
 idle = figures["idle"][0] / full_cells
 report = sum(figures["report_only"]) / (full_cells + full_macros)
+bist_cells, bist_macros = figures["bist"]
+bist = (bist_cells + bist_macros) / (full_cells + full_macros)
+print(f"memory BIST {bist_cells + bist_macros:.3f} mW (cells {bist_cells:.3f}, macros {bist_macros:.3f}) beside "
+      f"full load {full_cells + full_macros:.3f} mW (cells {full_cells:.3f}, macros {full_macros:.3f})")
 print("macro power is an estimate: the specification's figures weighted by the measured enable duty")
 verdicts = [(idle <= IDLE_LIMIT, f"idle cells / full-load cells {100 * idle:.1f}%, "
                                  f"the specification's limit {100 * IDLE_LIMIT:.0f}%"),
             (report <= REPORT_LIMIT, f"report-only / full load, macros included, {100 * report:.1f}%, "
-                                     f"the specification's limit {100 * REPORT_LIMIT:.0f}%")]
+                                     f"the specification's limit {100 * REPORT_LIMIT:.0f}%"),
+            (bist <= 1.0, f"memory BIST / full load, macros included, {100 * bist:.1f}%, at most 100%")]
 for good, text in verdicts:
     print(f"{'PASS' if good else 'FAIL'} {level} {text}")
 sys.exit(0 if all(good for good, _ in verdicts) else 1)

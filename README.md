@@ -46,7 +46,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 * `rel_top`: the static drop (2.94% against 1.8%), two small slack misses, and the record of its sign-off figures in rel_top_route_3; the boundary timing against the final partition views. The next run starts from the top's clock tree on the final views, with the committed wider grid and repair margins. The grid change made global routing of the top take 948 s against 86 s; keeping the dense M7 over the partitions alone, where their current enters, is the next thing to try if that slows the flow too much.
 * The top's sign-off configuration sets no power window, so its power and drop average the whole workload run, unlike the partition's.
 * The power of the memory BIST run (design review R10) is not yet computed by the own power script; the bench's BIST runs check only function.
-* Own checks (`make own-checks`), run on the databases of rel_top_route_3 and rel_slice_eco_2: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, and the partition's power ratios pass. Three fail and stand in `signoff/pending`. The total drop from the bumps to a partition's cells at 1.25 times full load, both levels' sign-off drops added, is 4.03% on VDD and 3.88% on VSS against 3%, most of it in the top's grid. Flat timing across both levels reads setup -125.1 ps at SS in func and capture, at `sl7_wb_ready` into the partition: flat, the port's budget is taken from the mean clock arrival over every register of both levels (948 ps, the partitions' flops dominate) rather than over the top's (830 ps), so the top's port budgets and the flat reference disagree by about 120 ps. Flat hold misses by 19.6 ps at FF, also at a top port (`sl2_rpt_set[6]`), and is met at SS (+6.4 ps); only the worst path of each mode and corner was read. Port budgets referenced to a clock arrival that both analyses share are the next step. The top's power ratios cannot be computed yet, since the netlist simulation gives activity to 76.9% of the top's pins, under the 95% the script demands.
+* Own checks (`make own-checks`), run on the databases of rel_top_route_3 and rel_slice_eco_2: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, and the idle and report-only power ratios of both levels pass. Three fail and stand in `signoff/pending`. The total drop from the bumps to a partition's cells at 1.25 times full load, both levels' sign-off drops added, is 4.03% on VDD and 3.88% on VSS against 3%, most of it in the top's grid. Flat timing across both levels reads setup -125.1 ps at SS in func and capture, at `sl7_wb_ready` into the partition: flat, the port's budget is taken from the mean clock arrival over every register of both levels (948 ps, the partitions' flops dominate) rather than over the top's (830 ps), so the top's port budgets and the flat reference disagree by about 120 ps. Flat hold misses by 19.6 ps at FF, also at a top port (`sl2_rpt_set[6]`), and is met at SS (+6.4 ps); only the worst path of each mode and corner was read. Port budgets referenced to a clock arrival that both analyses share are the next step. The power check takes the activity of every pin from the netlist simulation at both levels (60,804 pins at the top, 116,405 in the partition). Its memory BIST window, a bank pair under March C-, draws 108.9% of full load in the partition and 108.7% at the top, where full load is sign-off's workload run with the macros averaged over its whole length; against the walk window alone it is 95% and 93%. The partition's cells draw 6.5 mW in that window, most of it in the filter and walk clock trees and the flops they clock.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 

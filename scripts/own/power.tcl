@@ -38,8 +38,8 @@ foreach library $blocks {
 read_views TT 0
 
 # Port drivers and loads of the mode, no clocks
-# OpenSTA runs a clock's whole network at the SDC's rate and ignores the waveform there, even
-# where the bench gates or stops the clock. read_vcd insists on a clock, so a virtual one stands in.
+# OpenSTA gives the pins of a defined clock's tree the SDC's rate rather than the waveform's, except
+# behind a clock gate. read_vcd insists on a clock, so a virtual one stands in.
 read_sdc $::env(PORTS)
 create_clock -name waveform -period $::env(PERIOD_PS)
 if {$::env(SPEF) ne ""} {

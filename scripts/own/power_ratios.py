@@ -188,9 +188,9 @@ def cell_power(name):
     return 1e3 * (rows["Total"] - rows.get("Macro", 0.0) - rows.get("Pad", 0.0))
 
 
-# Full load: macros over the whole workload run, as sign-off's power covers it
-full_macros, cycles, _ = simulate("workload_whole", "workload", "whole")
-print(f"full load: macros {full_macros:.3f} mW from the enable duty over the whole workload run ({cycles} cycles)")
+# The whole workload run must pass on the netlist; its macro figure is shown for comparison only
+whole_macros, cycles, _ = simulate("workload_whole", "workload", "whole")
+print(f"workload: macros {whole_macros:.3f} mW from the enable duty over the whole run ({cycles} cycles)")
 figures = {}
 for name, (test, window, start) in RUNS[level].items():
     if name == "report_only" and args.damage:
@@ -207,13 +207,18 @@ for name, (test, window, start) in RUNS[level].items():
         text += f"; with the partitions' cells, {cells:.3f} mW"
     figures[name] = (cells, macros)
     print(text)
-# The walk window stands for full load only in development; it is shown beside sign-off's whole run
-walk = sum(figures["report_only"]) / sum(figures["full_load"])
+# Full load: sign-off's cells over the sustained walks, and the macros over a window of the walks
+# Sign-off's power window is the sustained walks at both levels, so the macros take the same
+# part of the run. Averaged over the whole workload run instead, they counted the start and the
+# end of the run, where the writeback buffer is idle.
+full_macros = figures["full_load"][1]
+print(f"full load: macros {full_macros:.3f} mW from the enable duty in the walks")
 if args.placed:
-    full_cells, full_macros = figures["full_load"]
+    full_cells = figures["full_load"][0]
 else:
-    print(f"note: over the walk window as full load, idle cells would be "
-          f"{100 * figures['idle'][0] / figures['full_load'][0]:.1f}%, report-only {100 * walk:.1f}% "
+    print(f"note: with the simulated walk window's cells as full load, idle cells would be "
+          f"{100 * figures['idle'][0] / figures['full_load'][0]:.1f}%, report-only "
+          f"{100 * sum(figures['report_only']) / sum(figures['full_load']):.1f}% "
           f"and memory BIST {100 * sum(figures['bist']) / sum(figures['full_load']):.1f}%")
 (out / "figures.json").write_text(json.dumps(figures, indent=1))
 

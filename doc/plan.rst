@@ -298,9 +298,9 @@ The top places the eight partitions in a row at ``R0``, slice edges south, with 
 
 The north strip holds the release front end and the AXI4-Lite register file at the centre, with their ports on the north edge, and the BIST controller and power control beside them. The event counters sit with the register file. The broadcast stages sit in the strip at the middle of each half row.
 
-The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. The partition's tree latency is taken as the insertion delay of its clock pin, and the top's registers are balanced to it.
+The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. The top's registers are balanced to the partitions' registers, whose mean arrival is the reference of the partition's own port budgets. We take it as the mean arrival at the partition clock pins plus the midpoint of the view's shortest and longest clock path, which matches the partition's own mean within 5 ps at every corner. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup.
 
-The top routes signals on M1 to M7. Over the partitions only M7 is free, so the long horizontal nets run in the north strip. The grid is an M7, M8 and M9 mesh. The M7 straps land on the partitions' M6 straps, and the M8 and M9 straps lie under the bumps. VDD and VSS bumps alternate on a 50 um pitch, about 100 bump sites over the die, half for each net. The bump pattern sets the M8 and M9 strap positions so that each bump lands on a strap of its net.
+The top routes signals on M1 to M7. Over the partitions only M7 is free, so the long horizontal nets run in the north strip. The grid is an M7, M8 and M9 mesh. The M7 straps land on the partitions' M6 straps, and the M8 and M9 straps lie under the bumps. Over the partitions M7 is 1.088 um wide every 2.7 um, because each partition's current enters there and spreads on M7 first. Over the strip it is 0.544 um every 5.4 um, since dense straps there bring via stacks down to the rails that block the top's own logic. VDD and VSS bumps alternate on a 50 um pitch, about 100 bump sites over the die, half for each net. The bump pattern sets the M8 and M9 strap positions so that each bump lands on a strap of its net.
 
 Budgets
 -------
@@ -385,7 +385,7 @@ Both levels close at a core period of 1,250 ps with 35 ps setup and 8 ps hold un
 
 With the 5% late derate, the 715 ps of a slice-edge path allow about 680 ps of nominal delay. Slice-edge outputs come straight from registers by the pins. The inputs that need logic before their register are the tag answers, which are reduced to the 64-bit mask on arrival (an 8-bit compare for each way and an AND with the dirty bits), and that fits easily. The tightest internal path is the row buffer update, which compares the tags, selects the counter, increments or decrements it with saturation and writes the row back, all in one cycle.
 
-The north ports are registered at both ends. The 500 ps of top wire cover one segment of the broadcast pipeline, from the north strip to the middle of a half row (426 um) or from there to the farthest pin it serves (about 320 um), with buffers every 120 um. The top is timed with the partition's Liberty model, so a flat timing run across both levels (a script of ours) checks that the two budgets add up.
+The north ports are registered at both ends. The 500 ps of top wire cover one segment of the broadcast pipeline, from the north strip to the middle of a half row (426 um) or from there to the farthest pin it serves (about 320 um), with buffers every 120 um. The top is timed with the partition's Liberty model, so a flat timing run across both levels (a script of ours) checks that the two budgets add up. The model is written one corner a session from the parasitics of the partition's sign-off run. Its setup and hold values carry no on-chip variation for the paths inside the partition, because OpenSTA's model writer leaves the derates out, so flat timing is the stricter check at the slice edge.
 
 IR drop
 ~~~~~~~

@@ -12,3 +12,5 @@ rel_top_route_3,2026-12-25,1297850+,top,6_final,-9.2,-9.2,-5.9,0,0,2259,86.5,sig
 rel_slice_rebuild_4,2026-12-25,61c6984,partition,6_final,-10.2,-10.2,5.2,0,0,4692,54.3,sign-off FAIL: drop 0.30% with M5 every 2.7 um; one endpoint rst_n to the walk gate ENA at -10.2 ps in func and capture at SS
 rel_slice_eco_1,2026-12-25,627f3c8,partition,6_final,26.7,0,6.5,0,9428,4692,54.3,sign-off FAIL: the ECO wrote its database after extraction; 10 M2 patches missing from the GDS and 9428 spacing and enclosure markers; timing passes
 rel_slice_eco_2,2026-12-25,e0aa6b6,partition,6_final,26.7,0,6.5,0,0,4692,54.3,SIGNOFF PASS: 28 checks pass; drop 0.300% VSS and 0.286% VDD; clock-pin slew 37.2 ps at TT; figures recorded in runs/signoff.csv
+rel_top_route_4,2026-12-25,647756c,top,6_2_global_route,15.4,0,25.0,0,,,,stopped in detailed routing: dense M7 over the partitions only; global route 23 s (948 s with dense M7 everywhere); views from the flow's own extraction
+rel_top_route_5,2026-12-25,c64a0b9,top,6_1_cts,-18.3,-707.1,14.2,,,,,stopped after the tree: views from sign-off's parasitics; top registers balanced to the view's longest clock path left the slice inputs 18 ps short at SS

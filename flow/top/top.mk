@@ -29,7 +29,7 @@ SLICE_DB := $(shell latest=; for db in $$(ls build/rel_slice/[0-9]_*.odb 2>/dev/
   { [ -z "$$latest" ] || [ ! $$db -ot $$latest ]; } && latest=$$db; done; echo $$latest)
 endif
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds \
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-gds \
 	top-ir top-image top-image-routed top-signoff-early top-signoff
 
 top-abstract: $(VIEW_DIR)/rel_slice.lef $(VIEW_LIBS)
@@ -40,6 +40,7 @@ top-scan: $(TOP_BUILD)/4_scan.odb
 top-place: $(TOP_BUILD)/5_2_detail_place.odb
 top-cts: $(TOP_BUILD)/6_1_cts.odb
 top-route: $(TOP_BUILD)/6_3_detail_route.odb
+top-eco: $(TOP_BUILD)/6_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -90,6 +91,8 @@ $(TOP_BUILD)/6_2_global_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/global_route.tcl flow/top/hold.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl
+$(TOP_BUILD)/6_4_eco.stamp: FORCE
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/final.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.gds.stamp: FORCE
@@ -160,8 +163,14 @@ $(TOP_BUILD)/6_3_detail_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(TOP_BUILD
 	$(call top_stage,IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/detail_route.tcl,6_3_detail_route)
 	@grep -E "^(route:|antenna)" $(TOP_LOGS)/6_3_detail_route.log
 
+# Timing and slew ECO on the routed database
+$(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_detail_route.odb $(TOP_BUILD)/6_4_eco.stamp
+	$(call top_stage,IN_DB=$< OUT_DB=$@ ROUTE_DRC=$(TOP_BUILD)/reports/6_3_route_drc.rpt REPORT_DIR=$(TOP_BUILD)/reports \
+	  $(TOP_OPENROAD) flow/top/eco.tcl,6_4_eco)
+	@grep -E "^(slack|eco:)" $(TOP_LOGS)/6_4_eco.log
+
 # Fill, the final database, DEF and netlist; timing on extracted parasitics, a session a corner
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_detail_route.odb $(TOP_BUILD)/6_final.stamp
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_BUILD)/6_final.stamp
 	$(call top_stage,IN_DB=$< OUT_DB=$@ OUT_DEF=$(TOP_BUILD)/6_final.def OUT_NETLIST=$(TOP_BUILD)/6_final.v \
 	  $(TOP_OPENROAD) flow/top/final.tcl,6_final)
 	@grep -E "^fill" $(TOP_LOGS)/6_final.log

@@ -1,0 +1,122 @@
+# rel_top timing and slew ECO on the routed database, at the slow corner
+# The flow repairs with its own constraints, which leave the reset bypass of capture mode
+# untimed: sign-off then found rst_n to rel_ready 3 ps short at SS in capture mode, and one pin
+# 7 ps over the 320 ps slew limit (run rel_top_route_6). This stage repairs with the capture
+# mode's constraints on extracted parasitics, routes again only the nets of changed cells and
+# those of the router's last markers, and keeps the rest of the routing.
+source flow/asap7.tcl
+source $::env(SETTINGS)
+source flow/top/clocks.tcl
+set_thread_count $thread_count
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+read_views $setup_corner 0
+read_liberty [slice_liberty $setup_corner]
+set ::clock_tree_built 1
+read_sdc constraints/rel_top_capture.sdc
+set_wire_estimates
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach cell $dont_use_cells { set_dont_use [get_lib_cells $cell] }
+
+proc report_slack {label} {
+  puts [format "slack %s %s capture: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $::setup_corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+# Extracted parasitics, with the platform's cut resistances as sign-off takes them
+set handle [open $platform_dir/setRC.tcl]
+set rc_text [read $handle]
+close $handle
+foreach {line name kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $rc_text] {
+  [[ord::get_db_tech] findLayer $name] setResistance [expr {$kilohms * 1000}]
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUT_DB)]_before.spef
+write_spef $spef
+read_spef $spef
+report_slack extracted
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::before $name] && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+
+# Slew, then setup
+set eco_setup_margin 10
+global_route -start_incremental
+set eco_slew_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+report_slack repaired
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets on a new, resized or moved cell, and the nets of the router's last markers
+set touched {}
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set markers {}
+if {[file exists $::env(ROUTE_DRC)]} {
+  set handle [open $::env(ROUTE_DRC)]
+  foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $name $net; lappend markers $name }
+  }
+  close $handle
+}
+puts "eco: [dict size $touched] nets on changed cells or markers ([llength [lsort -unique $markers]] from markers)"
+global_route -end_incremental
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+detailed_route -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+global_connect
+check_placement -verbose
+
+# Markers and open nets after the ECO
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set left 0
+if {[file exists $::env(REPORT_DIR)/6_4_eco_drc.rpt]} {
+  set handle [open $::env(REPORT_DIR)/6_4_eco_drc.rpt]
+  set left [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+puts "eco: $unrouted nets unrouted, $left router markers"
+
+# Written before extraction, which drops the router's patches
+write_db $::env(OUT_DB)
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUT_DB)].spef
+write_spef $spef
+read_spef $spef
+report_slack eco
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -violators

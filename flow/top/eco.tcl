@@ -25,18 +25,10 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-# Extracted parasitics, with the platform's cut resistances as sign-off takes them
-set handle [open $platform_dir/setRC.tcl]
-set rc_text [read $handle]
-close $handle
-foreach {line name kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $rc_text] {
-  [[ord::get_db_tech] findLayer $name] setResistance [expr {$kilohms * 1000}]
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(OUT_DB)]_before.spef
-write_spef $spef
-read_spef $spef
+# Extracted parasitics from a session of their own
+# Extraction drops the router's patches from the database in memory, and routed again after
+# it, the top had 375,000 markers in the first pass.
+read_spef $::env(IN_SPEF)
 report_slack extracted
 
 # Cells as routed
@@ -110,13 +102,4 @@ if {[file exists $::env(REPORT_DIR)/6_4_eco_drc.rpt]} {
 }
 puts "eco: $unrouted nets unrouted, $left router markers"
 
-# Written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(OUT_DB)].spef
-write_spef $spef
-read_spef $spef
-report_slack eco
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_check_types -max_slew -violators

@@ -92,7 +92,7 @@ $(TOP_BUILD)/6_2_global_route.stamp: FORCE
 $(TOP_BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl
 $(TOP_BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/clocks.tcl $(TOP_SDC)
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/final.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.gds.stamp: FORCE
@@ -165,8 +165,10 @@ $(TOP_BUILD)/6_3_detail_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(TOP_BUILD
 
 # Timing and slew ECO on the routed database
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_detail_route.odb $(TOP_BUILD)/6_4_eco.stamp
-	$(call top_stage,IN_DB=$< OUT_DB=$@ ROUTE_DRC=$(TOP_BUILD)/reports/6_3_route_drc.rpt REPORT_DIR=$(TOP_BUILD)/reports \
-	  $(TOP_OPENROAD) flow/top/eco.tcl,6_4_eco)
+	$(call top_stage,IN_DB=$< REPORT_CORNER=SS $(TOP_OPENROAD) flow/top/report.tcl,6_3_detail_route_SS)
+	@grep -E "^slack" $(TOP_LOGS)/6_3_detail_route_SS.log
+	$(call top_stage,IN_DB=$< IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef OUT_DB=$@ \
+	  ROUTE_DRC=$(TOP_BUILD)/reports/6_3_route_drc.rpt REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/eco.tcl,6_4_eco)
 	@grep -E "^(slack|eco:)" $(TOP_LOGS)/6_4_eco.log
 
 # Fill, the final database, DEF and netlist; timing on extracted parasitics, a session a corner

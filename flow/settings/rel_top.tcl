@@ -70,15 +70,16 @@ set bump_size 16.0
 set rail_width 0.018
 # The drop analysis feeds a partition's whole current in at the middle of its M6 straps, so the
 # straps above must spread it from there. With 0.544 um M7 every 5.4 um, 1.6 um M8 and M9 and
-# 48 mW a partition, sign-off read 2.94% (VDD) against 1.8%, and our own estimate 2.87%. Widening
-# M7 did most, M9 and M8 the rest. Over the partitions M7 is 1.088 um every 2.7 um and nearly all
-# supply; over the strip it stays at 0.544 um every 5.4 um, because there the dense straps' via
-# stacks down to M2 blocked the top's logic and global routing took 948 s against 86 s. This
-# estimate read 1.48% (VDD) and 1.33% (VSS).
+# 48 mW a partition, sign-off read 2.94% (VDD) against 1.8%, and our own estimate 2.87%. More M7
+# did most, M9 and M8 the rest. Over the partitions M7 is nearly all supply, in straps of 0.544 um
+# every 1.35 um: the deck allows M7 640 nm wide at most, and 1.088 um straps broke that rule
+# (M7.W.2) where sign-off read 1.51% and 1.33%. This grid's estimate reads 1.52% and 1.48%. Over
+# the strip M7 stays at 0.544 um every 5.4 um, because there dense straps' via stacks down to M2
+# blocked the top's logic and global routing took 948 s against 86 s.
 set m7_width 0.544
 set m7_pitch 5.4
-set slice_m7_width 1.088
-set slice_m7_pitch 2.7
+set slice_m7_width 0.544
+set slice_m7_pitch 1.35
 set m8_width 2.0
 set m8_pitch 5.4
 set m9_width 4.0

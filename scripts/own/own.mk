@@ -9,7 +9,8 @@ OWN_MODELS := $(OWN_CELLS) scripts/own/cells.sv scripts/own/macros.v
 OWN_LEVELS := rel_slice rel_top
 # The specification's limit of SLVT cells (Sabahel-REL plan, section Vt)
 OWN_SLVT_LIMIT_PCT := 28
-OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing own-ir-total
+OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing own-ir-total \
+  own-nested-macro-pins
 
 # Newest database of a level
 own_newest_db = $(shell ls -t build/$(1)/[0-9]_*.odb 2>/dev/null | head -1)
@@ -112,3 +113,12 @@ own-ir-total:
 
 own-ir-total-bad:
 	@$(call own_bad,$(PYTHON) scripts/own/ir_total.py --damage,ir_total,^FAIL VDD)
+
+# 8. The top's M4.W.3 markers, each on a supply pin of a macro inside a partition
+# The top's DRC reads the partitions' macros as empty cells, so the M4 to M5 via pads on their
+# pins stand alone there; the partition's own DRC takes the macros as their LEF pins.
+own-nested-macro-pins:
+	$(PYTHON) scripts/own/nested_macro_pins.py
+
+own-nested-macro-pins-bad:
+	@$(call own_bad,$(PYTHON) scripts/own/nested_macro_pins.py --damage,nested_macro_pins,^FAIL .* lie on no macro supply pin)

@@ -4,31 +4,37 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 ![rel_slice routed](runs/rel_slice_routed.png)
 
-**Status: not signed off.** `rel_slice` has SIGNOFF PASS; `rel_top` has not, so the block as a whole is not signed off. The latest runs, their commits and their results:
+**Status: not signed off.** `rel_slice` has SIGNOFF PASS; `rel_top` has not, so the block as a whole is not signed off. The figures below come from these runs:
 
-* `rel_slice`: rebuilt from the frozen RTL with a denser M5 grid and a timing ECO on the routed database. Run rel_slice_eco_2 (commit `e0aa6b6`) ends in **SIGNOFF PASS**, all 28 checks passing in every mode and corner, and its figures are recorded in `runs/signoff.csv`.
-* `rel_top`: the latest full sign-off run is rel_top_route_3 (flow of commit `b345154`, on the partition of run rel_slice_rebuild_2). It ends in SIGNOFF FAIL with 26 checks passing, DRC, LVS, clocks, electrical, gate-level simulation and mutants among them. It fails on the static drop (2.94% VDD, 2.81% VSS against 1.8%), on two small slack misses (hold -5.9 ps at SS from `u_slice6`, capture-mode output setup -9.2 ps from `rst_n` to `relack_valid`), and on `record`; `levels` is open while the partition is not signed off. The top flow committed since then widens the M7, M8 and M9 grid (1.43% in our own drop estimate) and keeps 20 ps of setup and hold margin in its repairs; it has not yet been run to GDS. With the partition's newer views, the top's boundary timing moved by up to 24 ps (setup -23.8 ps at `sl7_wb_ready`, hold -6.5 ps at `sl3_secd_valid`, in a sign-off run stopped after its timing checks), so the top needs a new run from its clock tree on the final partition views.
+* `rel_slice`: run rel_slice_eco_2 (commit `e0aa6b6`) ends in **SIGNOFF PASS**, all 28 checks passing in every mode and corner, with its figures recorded in `runs/signoff.csv`.
+* `rel_top`: the latest whole sign-off run is of rel_top_eco_1 (flow of commit `36cfd70`, on the partition of rel_slice_eco_2). Timing, slew, clocks, the drop, routing, LVS, gate-level simulation, power and the bench pass, 26 checks in all. It ends in SIGNOFF FAIL on DRC and on two pending rows that its own results made stale (drop and slack). DRC finds 1,201 M7.W.2 markers, because the top's M7 straps over the partitions were 1.088 um wide where the deck allows 640 nm. It also finds 358 M4.W.3 markers on the partition's macro supply pins, which the top's DRC reads as empty cells (a `tool:` row in `signoff/pending`, with an own check standing in). The flow of commit `1f51aeb` narrows the M7 straps; its run, rel_top_route_7, had not been signed off when these figures were taken.
 
-Figures below name their runs; `runs/runs.csv` lists every layout run and `runs/signoff.csv` holds sign-off's recorded figures.
+Figures below name their runs. `runs/runs.csv` lists every layout run, `runs/rel_top_closure.rst` tells how the top got here, and `runs/signoff.csv` holds sign-off's recorded figures.
+
+![rel_top routed](runs/rel_top_routed.png)
 
 ## Targets and results
 
 | Target | Specification | `rel_slice` | `rel_top` | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | -9.2 ps (capture, `rst_n` to `relack_valid`) | slice: rel_slice_eco_2; top: rel_top_route_3 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | -5.9 ps (SS, `u_slice6/sts_rpt_event`) | as above |
-| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 57.4 ps | as above |
+| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | 0.0 ps (the lockup latches borrow), +8.3 ps at the slice inputs | slice: rel_slice_eco_2; top: rel_top_eco_1 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +2.6 ps | as above |
+| Flat timing across both levels (own script) | slack at least 0 | | setup -20.6 ps at SS, hold -7.9 ps at FF (-16.4 ps in shift), all at slice-edge inputs | rel_top_eco_1 with rel_slice_eco_2 |
+| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 52.5 ps | as above |
 | Writebacks and reports per 1,000 cycles | at least 950 each | 993 and 999 | 991 and 999 | sign-off bench, workload run |
-| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 20,600 placed with port and repair buffers | rel_slice_eco_2; rel_top_route_3 |
-| Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.3% after routing | 1,713 x 124 um core, 86.5% with the partitions | own utilization script |
-| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 3.5% | own Vt script |
-| Routing layers | M1 to M6 (partition), M1 to M7 (top) | M1 to M6 | M1 to M7 | sign-off routing check |
-| Static IR drop at full load (the walks) | 0.6% partition, 1.8% top | 0.300% VSS, 0.286% VDD | 2.94% VDD, 2.81% VSS | as above |
-| Idle cell power / full load | at most 15% | 6.3% | not measured (own script, see below) | own power script, rel_slice_eco_2 |
-| Report-only power / full load, with macros | at most 45% | 42.3% (macros from the specification's figures, an estimate) | not measured | own power script |
-| DRC and LVS | clean | pass | pass | as above |
+| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 17,797 placed with port and repair buffers | rel_slice_eco_2; rel_top_eco_1 |
+| Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.3% after routing | 1,713 x 124 um core, 86.4% with the partitions | sign-off size check |
+| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 3.5% (rel_top_route_3) | own Vt script |
+| Static IR drop at full load (the walks) | 0.6% partition, 1.8% top | 0.300% VSS, 0.286% VDD | 1.51% VDD, 1.33% VSS | sign-off ir |
+| Drop from the bumps to a partition's cells at 1.25 times full load (own script) | 3% | | 2.25% VDD, 2.04% VSS | both runs above |
+| Idle cell power / full load | at most 15% | 6.3% | 10.3% | own power script |
+| Report-only power / full load, with macros | at most 45% | 37.1% | 38.0% | own power script (macros from the specification's figures, an estimate) |
+| Memory BIST power / full load (design review R10) | at most 100% | 95.5% | 94.0% | own power script |
+| DRC and LVS | clean | pass | LVS passes; DRC fails (see above) | sign-off |
 | Coverage (lines, branches) | 90% | 100%, 100% | 99.4%, 98.6% | sign-off coverage, also in CI |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | sign-off mutants, also in CI |
+
+Full load in the power ratios is sign-off's cell power over the sustained walks, with the macros weighted by their enable duty in a window of the walks.
 
 ## What is closed and what is open
 
@@ -38,24 +44,26 @@ Closed:
 * Full RTL of both levels at full size (104 macros), the Python reference model, and both benches passing every run on the RTL and on the netlists, with the throughput figures above. Both levels meet their mutant and coverage bars, and coverage runs in CI.
 * RTL freeze at commit `3d6b427` (Sabahel-REL plan, RTL freeze), with the slice-edge pin order of `flow/rel_slice.pins`.
 * `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS (run rel_slice_eco_2).
-* `rel_top` from RTL to GDS: the eight partitions as hardened blocks from the routed `rel_slice`, the balanced trunk to their clock pins, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, and routing on M1 to M7.
-* `make signoff` rebuilds both levels to GDS and runs the sign-off command and the own checks. Its stages were run one by one here (`make gds views`, the top's stages, the sign-off runs and the own checks); the one command has not yet been run from a clean checkout.
+* `rel_top` from RTL to GDS: the eight partitions as hardened blocks, the balanced trunk to their clock pins, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, routing on M1 to M7, and a scripted ECO stage on the routed database (`make top-eco`). Its timing, drop, slew, clocks and routing pass sign-off (rel_top_eco_1).
+* The own checks run in `make own-checks` and each fails on a damaged input (`make own-checks-bad`). On rel_slice_eco_2 and rel_top_eco_1 these pass: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, the power ratios of both levels with the memory BIST run, the total drop, and the check that every M4.W.3 marker of the top lies on a macro pin inside a partition.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-* `rel_top`: the static drop (2.94% against 1.8%), two small slack misses, and the record of its sign-off figures in rel_top_route_3; the boundary timing against the final partition views. The next run starts from the top's clock tree on the final views, with the committed wider grid and repair margins. The grid change made global routing of the top take 948 s against 86 s; keeping the dense M7 over the partitions alone, where their current enters, is the next thing to try if that slows the flow too much.
-* The top's sign-off configuration sets no power window, so its power and drop average the whole workload run, unlike the partition's.
-* The power of the memory BIST run (design review R10) is not yet computed by the own power script; the bench's BIST runs check only function.
-* Own checks (`make own-checks`), run on the databases of rel_top_route_3 and rel_slice_eco_2: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, and the idle and report-only power ratios of both levels pass. Three fail and stand in `signoff/pending`. The total drop from the bumps to a partition's cells at 1.25 times full load, both levels' sign-off drops added, is 4.03% on VDD and 3.88% on VSS against 3%, most of it in the top's grid. Flat timing across both levels reads setup -125.1 ps at SS in func and capture, at `sl7_wb_ready` into the partition: flat, the port's budget is taken from the mean clock arrival over every register of both levels (948 ps, the partitions' flops dominate) rather than over the top's (830 ps), so the top's port budgets and the flat reference disagree by about 120 ps. Flat hold misses by 19.6 ps at FF, also at a top port (`sl2_rpt_set[6]`), and is met at SS (+6.4 ps); only the worst path of each mode and corner was read. Port budgets referenced to a clock arrival that both analyses share are the next step. The power check takes the activity of every pin from the netlist simulation at both levels (60,804 pins at the top, 116,405 in the partition). Its memory BIST window, a bank pair under March C-, draws 108.9% of full load in the partition and 108.7% at the top, where full load is sign-off's workload run with the macros averaged over its whole length; against the walk window alone it is 95% and 93%. The partition's cells draw 6.5 mW in that window, most of it in the filter and walk clock trees and the flops they clock.
+* `rel_top` DRC. The M7.W.2 markers go with the narrower straps of commit `1f51aeb` (own drop estimate 1.52% VDD, 1.48% VSS), whose sign-off had not finished when these figures were taken. The M4.W.3 markers stay as a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins. `make own-nested-macro-pins` stands in for it, and it finds all 358 markers on those pins.
+* `rel_top` record: no run of the top has passed, so `runs/signoff.csv` has no row for it.
+* Flat timing misses at slice-edge inputs: setup -20.6 ps at SS (`sl0_tagr_scope[51]`, where the top's sign-off reads +8.3 ps) and hold -7.9 ps at FF (-16.4 ps in shift, `sl4_rpt_dirty`). OpenSTA's `write_timing_model` leaves `set_timing_derate` out of the view's setup and hold values, so the top times the partition's own clock and data paths behind each pin without their 5% of on-chip variation. The views need those values with the derates added, and the top then needs a new run from its clock tree.
+* `make signoff` has not yet been run to its end from a clean checkout. Its stages were run one by one here.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
+* The partition's DRC and the top's each run the deck on a sample of windows (49 of 242 and 448 of 2,236), so a rule broken in a few places can pass unseen.
 * Five mutants of `rel_slice` survive on the default draw, within the bars: two keep a clock branch running (`slice_ctrl` filter activity, the walk hold reload), one rewrites the already zero row of the last sweep (`zero_now`), and two (`preclean`, `clean_hint`) only move `rpt_ready` while more than four scopes share a bank's row buffer, for which the specification gives no rate. Their port traces are identical to the design's over all twelve slice runs.
 * The 7-cycle visibility bound is checked through `sts_exact` in the saturation run (6 cycles measured, 8 allowed by the bench for the output register) and in the bank Murphi model; no RTL assertion states it.
 * The Murphi bank model lets a missed probe take no entry while the RTL installs the row; that variant is not model-checked.
 * Sign-off takes the macros' power from their Liberty views, far above the specification's figures, so its drop figures are pessimistic for the macros. The macro models are abstract and typical-only, so every power and drop figure that includes them is an estimate.
-* The slice's hold slack is small (+6.5 ps, see the table), and flat timing can read hold inside a block a few ps worse than the block alone.
-* The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router.
+* The own power script simulates the partitions as RTL inside the top, so their share of each top figure comes from the partition bench's own windows. It defines no clock in its power sessions, so every pin, the clock trees included, takes the waveform's activity.
+* The slice's hold slack is small (+6.5 ps), and flat timing reads hold inside a block a few ps worse than the block alone.
+* The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router. The top's ECO routes only changed nets and needs its parasitics from a session of their own.
 * The tester must change `scan_en` only while `clk` is low (interface specification, Clocks and resets); a fall while `clk` is high cuts the last shift pulse of `clk_reg` short.
 
 ## Building and checking
@@ -64,14 +72,14 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks that continuous integration runs (16 minutes on a clean checkout of commit `627f3c8`): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
+| `make check` | The landing checks that continuous integration runs (17 minutes on a clean checkout of commit `6724288`, on a loaded machine): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
 | `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
-| `make top-place`, `make top-gds` and the other `top-*` targets | The same for `rel_top` |
+| `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` repairs capture-mode setup and slew on the routed database and routes the changed nets again |
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |
 | `make tb-slice`, `make -f tb/top.mk top-bench` | The two benches as sign-off runs them |
 | `make model` | The two Murphi models (release protocol, bank pipeline) |
-| `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios, Vt share and utilization, flat timing, total drop; `make own-checks-bad` shows each failing on a damaged input |
+| `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios with the memory BIST run, Vt share and utilization, flat timing, total drop, and the top's M4.W.3 markers on macro pins; `make own-checks-bad` shows each failing on a damaged input |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 

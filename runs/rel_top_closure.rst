@@ -62,7 +62,44 @@ ECO
 
 A scripted ECO stage (``make top-eco``, ``flow/top/eco.tcl``) now follows detailed routing. It reads parasitics that a separate session extracted with the cut resistances, repairs slew with a 10% margin and setup with capture mode's constraints at SS, places only new and resized cells, and routes again the nets of changed cells and of the router's markers. The first version extracted in the same session. That dropped the router's patches from the database in memory, so the reroute started with 375,000 markers and broke a net's connectivity. With the parasitics read from a file, 117 nets were routed again in 20 minutes and no marker was left (run rel_top_eco_1, commit ``36cfd70``).
 
-Not checked
------------
+Sign-off of rel_top_eco_1
+-------------------------
 
-Flat timing of rel_top_route_6 and the sign-off run of rel_top_eco_1 are in the run table and the README once they have run. The views' setup and hold values carry no on-chip variation for the paths inside the partition (OpenSTA's model writer leaves the derates out), so the top's sign-off reads the slice edge more optimistically than flat timing.
+The ECO's database went through the whole configuration again. Slack, electrical, routing, clocks and the drop all passed, 26 checks in all: setup 0.0 ps at SS, where the lockup latches borrow, +8.3 ps at the slice inputs, hold +2.6 ps, clock-pin slew 52.5 ps at TT, and drop 1.51% (VDD) and 1.33% (VSS). The run still ended in SIGNOFF FAIL, on DRC and on two pending rows (drop and slack) that its own results had made stale::
+
+   drc  rule/M4.W.3: 358 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+        rule/M7.W.2: 1201 of 'Max. horizontal width of M7 : 640nm'
+
+M7.W.2 is the top's own grid. The deck allows M7 640 nm wide at most, and the dense straps over the partitions were 1.088 um wide. Commit ``1f51aeb`` puts two 0.544 um straps in the place of each one (1.52% and 1.48% in our estimate), and its run rel_top_route_7 was under way when this record was written.
+
+The M4.W.3 markers lie on the partition's M4 to M5 via pads on the supply pins of its macros, 96 nm tall, one every 0.768 um. In the partition's own DRC the macros are read as their LEF pins, and each pad merges into a pin 16.6 um long. The top's DRC reads the same macros, inside the partition's GDS, as empty cells, so each pad stands alone. That is the sign-off command's reading, so the item stands as a ``tool:`` row, and ``make own-nested-macro-pins`` checks that every marker lies on a macro supply pin. All 358 did. Moved 0.4 um north, the check failed on all 358.
+
+Flat timing and own checks
+--------------------------
+
+Flat timing now reads the top's constraints as its sign-off run resolved them, so the port budgets count from the same register. On rel_top_eco_1 with rel_slice_eco_2::
+
+   FAIL func SS: setup WNS -20.6 ps, hold WNS 15.6 ps
+   PASS shift SS: setup WNS 4209.7 ps, hold WNS 10.1 ps
+   FAIL func FF: setup WNS 191.4 ps, hold WNS -7.9 ps
+   FAIL shift FF: setup WNS 4566.4 ps, hold WNS -16.4 ps
+
+Capture and bist read as func. Every miss sits at a slice-edge input (``sl0_tagr_scope[51]`` for setup, ``sl4_rpt_dirty`` for hold), about 29 ps (setup) and 18 ps (hold) worse than the top's sign-off read through the view. We wrote a view with derates of 0.8 and 1.2 as a test, and its values did not change, so ``write_timing_model`` ignores ``set_timing_derate``. The top therefore times the partition's clock and data paths behind each pin without their on-chip variation. The views need those values with the derates added, and the top then needs a new run from its clock tree.
+
+The other own checks pass on these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Power ratios, partition
+     - idle 6.3%, report-only 37.1%, memory BIST 95.5% of full load
+   * - Power ratios, top
+     - idle 10.3%, report-only 38.0%, memory BIST 94.0% of full load
+   * - Drop at 1.25 times full load
+     - 2.25% VDD, 2.04% VSS against 3%
+   * - M4.W.3 markers on macro pins
+     - 358 of 358
+
+The power check now takes every pin's activity from the netlist simulation (60,804 pins at the top, 116,405 in the partition, against 76.9% of the top's before). Its full-load macros now come from a window of the walks, the same part of the run as sign-off's power. Averaged over the whole workload run, they had made memory BIST read 108.7% of full load.

@@ -2,8 +2,7 @@
 # The flow repairs with its own constraints, which leave the reset bypass of capture mode
 # untimed: sign-off then found rst_n to rel_ready 3 ps short at SS in capture mode, and one pin
 # 7 ps over the 320 ps slew limit (run rel_top_route_6). This stage repairs with the capture
-# mode's constraints on extracted parasitics, routes again only the nets of changed cells and
-# those of the router's last markers, and keeps the rest of the routing.
+# mode's constraints on extracted parasitics and routes every signal net again from its guides.
 source flow/asap7.tcl
 source $::env(SETTINGS)
 source flow/top/clocks.tcl
@@ -81,8 +80,13 @@ if {[file exists $::env(ROUTE_DRC)]} {
 }
 puts "eco: [dict size $touched] nets on changed cells or markers ([llength [lsort -unique $markers]] from markers)"
 global_route -end_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+# Every signal wire goes, the guides stay
+# With only those nets' wires taken out, detailed routing stopped at a scan flop's SE pin that
+# had no access point (DRT-1231) on a net that was not touched, in two runs out of three.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
 }
 detailed_route -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 global_connect

@@ -60,7 +60,7 @@ The drop passed, so its pending row had to go. The flow repairs timing with its 
 ECO
 ---
 
-A scripted ECO stage (``make top-eco``, ``flow/top/eco.tcl``) now follows detailed routing. It reads parasitics that a separate session extracted with the cut resistances, repairs slew with a 10% margin and setup with capture mode's constraints at SS, places only new and resized cells, and routes again the nets of changed cells and of the router's markers. The first version extracted in the same session. That dropped the router's patches from the database in memory, so the reroute started with 375,000 markers and broke a net's connectivity. With the parasitics read from a file, 117 nets were routed again in 20 minutes and no marker was left (run rel_top_eco_1, commit ``36cfd70``).
+A scripted ECO stage (``make top-eco``, ``flow/top/eco.tcl``) now follows detailed routing. It reads parasitics that a separate session extracted with the cut resistances, repairs slew with a 10% margin and setup with capture mode's constraints at SS, places only new and resized cells, and routes again the nets of changed cells and of the router's markers. The first version extracted in the same session. That dropped the router's patches from the database in memory, so the reroute started with 375,000 markers and broke a net's connectivity. With the parasitics read from a file, 117 nets were routed again in 20 minutes and no marker was left (run rel_top_eco_1, commit ``36cfd70``). The same stage then stopped twice, in rel_top_route_7 and in a run from a clean checkout, at a scan flop's SE pin without an access point (DRT-1231) on a net it had not touched. The stage now removes every signal wire and routes again from the guides, as the partition's ECO does.
 
 Sign-off of rel_top_eco_1
 -------------------------

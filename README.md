@@ -63,7 +63,7 @@ Known weaknesses, found by the benches, the probes or by reasoning:
 * Sign-off takes the macros' power from their Liberty views, far above the specification's figures, so its drop figures are pessimistic for the macros. The macro models are abstract and typical-only, so every power and drop figure that includes them is an estimate.
 * The own power script simulates the partitions as RTL inside the top, so their share of each top figure comes from the partition bench's own windows. It defines no clock in its power sessions, so every pin, the clock trees included, takes the waveform's activity.
 * The slice's hold slack is small (+6.5 ps), and flat timing reads hold inside a block a few ps worse than the block alone.
-* The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router. The top's ECO routes only changed nets and needs its parasitics from a session of their own.
+* The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router. The top's ECO does the same, after routing only the changed nets stopped twice at a pin without an access point, and it needs its parasitics from a session of their own.
 * The tester must change `scan_en` only while `clk` is low (interface specification, Clocks and resets); a fall while `clk` is high cuts the last shift pulse of `clk_reg` short.
 
 ## Building and checking

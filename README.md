@@ -13,6 +13,8 @@ Figures below name their runs. `runs/runs.csv` lists every layout run, `runs/rel
 
 ![rel_top routed](runs/rel_top_routed.png)
 
+The top's layout after its ECO stage (flow of commit `a159855`), drawn by `make top-image-routed`.
+
 ## Targets and results
 
 | Target | Specification | `rel_slice` | `rel_top` | Source |

@@ -16,3 +16,4 @@ rel_top_route_4,2026-12-25,647756c,top,6_2_global_route,15.4,0,25.0,0,,,,stopped
 rel_top_route_5,2026-12-25,c64a0b9,top,6_1_cts,-18.3,-707.1,14.2,,,,,stopped after the tree: views from sign-off's parasitics; top registers balanced to the view's longest clock path left the slice inputs 18 ps short at SS
 rel_top_route_6,2026-12-25,ac9881e,top,6_final,-3.0,-3.0,2.7,0,1559,,86.4,sign-off FAIL: capture output setup -3.0 ps rst_n to rel_ready; slew 327 ps on one pin; one M3 router marker; DRC 1201 M7.W.2 (1.088 um M7 straps) and 358 M4.W.3 (partition macro vias); drop 1.51% VDD and 1.33% VSS passes
 rel_top_eco_1,2026-12-25,36cfd70,top,6_4_eco,0.0,0,2.6,0,1559,2063,86.4,sign-off FAIL on DRC only once stale pending rows are set aside: slack slew and routing pass; setup 0.0 ps is the lockup latches' borrowing; clock-pin slew 52.5 ps at TT; drop 1.51% VDD and 1.33% VSS; 17797 placed cells
+rel_top_route_7,2026-12-25,a159855,top,6_final,0.0,0,1.8,0,366,2052,86.4,SIGNOFF OPEN: 28 checks pass; open only drc rule M4.W.3 (366 markers on the partitions' macro supply pins; tool row with own check); setup 0.0 ps is the lockup latches' borrowing and +13.6 ps at the slice inputs; drop 1.54% VDD and 1.47% VSS; clock-pin slew 56.5 ps at TT; figures recorded in runs/signoff.csv

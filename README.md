@@ -4,10 +4,10 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 ![rel_slice routed](runs/rel_slice_routed.png)
 
-**Status: not signed off.** `rel_slice` has SIGNOFF PASS; `rel_top` has not, so the block as a whole is not signed off. The figures below come from these runs:
+**Status: not signed off.** `rel_slice` has SIGNOFF PASS. `rel_top` has SIGNOFF OPEN, with one `tool:` row open in `signoff/pending` and every other check passing. Only SIGNOFF PASS is signed off, so the block as a whole is not. The figures below come from these runs:
 
 * `rel_slice`: run rel_slice_eco_2 (commit `e0aa6b6`) ends in **SIGNOFF PASS**, all 28 checks passing in every mode and corner, with its figures recorded in `runs/signoff.csv`.
-* `rel_top`: the latest whole sign-off run is of rel_top_eco_1 (flow of commit `36cfd70`, on the partition of rel_slice_eco_2). Timing, slew, clocks, the drop, routing, LVS, gate-level simulation, power and the bench pass, 26 checks in all. It ends in SIGNOFF FAIL on DRC and on two pending rows that its own results made stale (drop and slack). DRC finds 1,201 M7.W.2 markers, because the top's M7 straps over the partitions were 1.088 um wide where the deck allows 640 nm. It also finds 358 M4.W.3 markers on the partition's macro supply pins, which the top's DRC reads as empty cells (a `tool:` row in `signoff/pending`, with an own check standing in). The flow of commit `1f51aeb` narrows the M7 straps; its run, rel_top_route_7, had not been signed off when these figures were taken.
+* `rel_top`: run rel_top_route_7 (flow of commit `a159855`, on the partition of rel_slice_eco_2, ECO stage included) ends in **SIGNOFF OPEN**, with 28 checks passing and its figures recorded in `runs/signoff.csv`. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row, and the own check `make own-nested-macro-pins` stands in for it.
 
 Figures below name their runs. `runs/runs.csv` lists every layout run, `runs/rel_top_closure.rst` tells how the top got here, and `runs/signoff.csv` holds sign-off's recorded figures.
 
@@ -19,20 +19,20 @@ The top's layout after its ECO stage (flow of commit `a159855`), drawn by `make 
 
 | Target | Specification | `rel_slice` | `rel_top` | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | 0.0 ps (the lockup latches borrow), +8.3 ps at the slice inputs | slice: rel_slice_eco_2; top: rel_top_eco_1 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +2.6 ps | as above |
+| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | 0.0 ps (the lockup latches borrow), +13.6 ps at the slice inputs | slice: rel_slice_eco_2; top: rel_top_route_7 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +1.8 ps | as above |
 | Flat timing across both levels (own script) | slack at least 0 | | setup -20.6 ps at SS, hold -7.9 ps at FF (-16.4 ps in shift), all at slice-edge inputs | rel_top_eco_1 with rel_slice_eco_2 |
-| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 52.5 ps | as above |
+| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 56.5 ps | as above |
 | Writebacks and reports per 1,000 cycles | at least 950 each | 993 and 999 | 991 and 999 | sign-off bench, workload run |
-| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 17,797 placed with port and repair buffers | rel_slice_eco_2; rel_top_eco_1 |
+| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 17,781 placed with port and repair buffers | rel_slice_eco_2; rel_top_route_7 |
 | Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.3% after routing | 1,713 x 124 um core, 86.4% with the partitions | sign-off size check |
-| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 3.5% (rel_top_route_3) | own Vt script |
-| Static IR drop at full load (the walks) | 0.6% partition, 1.8% top | 0.300% VSS, 0.286% VDD | 1.51% VDD, 1.33% VSS | sign-off ir |
-| Drop from the bumps to a partition's cells at 1.25 times full load (own script) | 3% | | 2.25% VDD, 2.04% VSS | both runs above |
+| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 4.9% of cells | own Vt script |
+| Static IR drop at full load (the walks) | 0.6% partition, 1.8% top | 0.300% VSS, 0.286% VDD | 1.54% VDD, 1.47% VSS | sign-off ir |
+| Drop from the bumps to a partition's cells at 1.25 times full load (own script) | 3% | | 2.28% VDD, 2.22% VSS | both runs above |
 | Idle cell power / full load | at most 15% | 6.3% | 10.3% | own power script |
 | Report-only power / full load, with macros | at most 45% | 37.1% | 38.0% | own power script (macros from the specification's figures, an estimate) |
 | Memory BIST power / full load (design review R10) | at most 100% | 95.5% | 94.0% | own power script |
-| DRC and LVS | clean | pass | LVS passes; DRC fails (see above) | sign-off |
+| DRC and LVS | clean | pass | LVS passes; DRC open on M4.W.3 only (see above) | sign-off |
 | Coverage (lines, branches) | 90% | 100%, 100% | 99.4%, 98.6% | sign-off coverage, also in CI |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | sign-off mutants, also in CI |
 
@@ -46,15 +46,14 @@ Closed:
 * Full RTL of both levels at full size (104 macros), the Python reference model, and both benches passing every run on the RTL and on the netlists, with the throughput figures above. Both levels meet their mutant and coverage bars, and coverage runs in CI.
 * RTL freeze at commit `3d6b427` (Sabahel-REL plan, RTL freeze), with the slice-edge pin order of `flow/rel_slice.pins`.
 * `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS (run rel_slice_eco_2).
-* `rel_top` from RTL to GDS: the eight partitions as hardened blocks, the balanced trunk to their clock pins, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, routing on M1 to M7, and a scripted ECO stage on the routed database (`make top-eco`). Its timing, drop, slew, clocks and routing pass sign-off (rel_top_eco_1).
-* The own checks run in `make own-checks` and each fails on a damaged input (`make own-checks-bad`). On rel_slice_eco_2 and rel_top_eco_1 these pass: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, the power ratios of both levels with the memory BIST run, the total drop, and the check that every M4.W.3 marker of the top lies on a macro pin inside a partition.
+* `rel_top` from RTL to GDS: the eight partitions as hardened blocks, the balanced trunk to their clock pins, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, routing on M1 to M7, and a scripted ECO stage on the routed database (`make top-eco`). Run rel_top_route_7 ends in SIGNOFF OPEN, with timing in every mode and corner, the drop, slew, clocks, routing, LVS, gate-level simulation and power passing.
+* The own checks run in `make own-checks`, and each fails on a damaged input (`make own-checks-bad`). On rel_slice_eco_2 and rel_top_route_7 all but flat timing pass: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, the power ratios of both levels with the memory BIST run, the total drop, and the check that every M4.W.3 marker of the top lies on a macro pin inside a partition.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-* `rel_top` DRC. The M7.W.2 markers go with the narrower straps of commit `1f51aeb` (own drop estimate 1.52% VDD, 1.48% VSS), whose sign-off had not finished when these figures were taken. The M4.W.3 markers stay as a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins. `make own-nested-macro-pins` stands in for it, and it finds all 358 markers on those pins.
-* `rel_top` record: no run of the top has passed, so `runs/signoff.csv` has no row for it.
-* Flat timing misses at slice-edge inputs: setup -20.6 ps at SS (`sl0_tagr_scope[51]`, where the top's sign-off reads +8.3 ps) and hold -7.9 ps at FF (-16.4 ps in shift, `sl4_rpt_dirty`). OpenSTA's `write_timing_model` leaves `set_timing_derate` out of the view's setup and hold values, so the top times the partition's own clock and data paths behind each pin without their 5% of on-chip variation. The views need those values with the derates added, and the top then needs a new run from its clock tree.
-* `make signoff` has not yet been run to its end from a clean checkout. Its stages were run one by one here.
+* `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins.
+* Flat timing misses at slice-edge inputs: setup -22.6 ps at SS (`sl0_tagr_scope[51]`, where the top's sign-off reads +13.6 ps) and hold -6.9 ps at FF (-13.2 ps in shift, `sl4_rpt_valid`). OpenSTA's `write_timing_model` leaves `set_timing_derate` out of the view's setup and hold values, so the top times the partition's own clock and data paths behind each pin without their 5% of on-chip variation (43.4 ps of setup and 35.5 ps of hold behind `tagr_scope[51]` at SS, measured in the partition). The views need those values with the derates added, and the top then needs its port budgets moved to meet them and a new run from its clock tree.
+* `make signoff` ran from a clean clone, but in four invocations as the top's flow changed during this work (commits `5491dae` to `a159855`). The partition's stages ran once and were kept by their content stamps, and the top's flow and GDS passed in the last invocation. Its top sign-off and own checks had not finished when these figures were taken.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 

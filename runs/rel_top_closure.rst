@@ -70,7 +70,7 @@ The ECO's database went through the whole configuration again. Slack, electrical
    drc  rule/M4.W.3: 358 of 'M4 vertical width may not be an even integer multiple of its minimum width'
         rule/M7.W.2: 1201 of 'Max. horizontal width of M7 : 640nm'
 
-M7.W.2 is the top's own grid. The deck allows M7 640 nm wide at most, and the dense straps over the partitions were 1.088 um wide. Commit ``1f51aeb`` puts two 0.544 um straps in the place of each one (1.52% and 1.48% in our estimate), and its run rel_top_route_7 was under way when this record was written.
+M7.W.2 is the top's own grid. The deck allows M7 640 nm wide at most, and the dense straps over the partitions were 1.088 um wide. Commit ``1f51aeb`` puts two 0.544 um straps in the place of each one (1.52% and 1.48% in our estimate).
 
 The M4.W.3 markers lie on the partition's M4 to M5 via pads on the supply pins of its macros, 96 nm tall, one every 0.768 um. In the partition's own DRC the macros are read as their LEF pins, and each pad merges into a pin 16.6 um long. The top's DRC reads the same macros, inside the partition's GDS, as empty cells, so each pad stands alone. That is the sign-off command's reading, so the item stands as a ``tool:`` row, and ``make own-nested-macro-pins`` checks that every marker lies on a macro supply pin. All 358 did. Moved 0.4 um north, the check failed on all 358.
 
@@ -103,3 +103,43 @@ The other own checks pass on these runs:
      - 358 of 358
 
 The power check now takes every pin's activity from the netlist simulation (60,804 pins at the top, 116,405 in the partition, against 76.9% of the top's before). Its full-load macros now come from a window of the walks, the same part of the run as sign-off's power. Averaged over the whole workload run, they had made memory BIST read 108.7% of full load.
+
+Sign-off of rel_top_route_7
+---------------------------
+
+Run rel_top_route_7 (flow of commit ``a159855``: the narrower M7 straps, and the ECO stage routing every net again) went through the whole configuration on ten threads in 25 minutes and ended in SIGNOFF OPEN, its figures recorded in ``runs/signoff.csv``::
+
+   OPEN  drc   rule/M4.W.3: 366 of 'M4 vertical width may not be an even integer multiple of its minimum width' [open: tool: ...]
+   SIGNOFF OPEN rel_top (not signed off): 28 passed; open: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel_top_route_6
+     - rel_top_eco_1
+     - rel_top_route_7
+   * - Setup at SS, slice inputs (ps)
+     - +8.3
+     - +8.3
+     - +13.6
+   * - Capture-mode output setup at SS (ps)
+     - -3.0
+     - passes
+     - +4.5
+   * - Hold (ps)
+     - +2.7
+     - +2.6
+     - +1.8
+   * - Drop VDD / VSS (%)
+     - 1.51 / 1.33
+     - 1.51 / 1.33
+     - 1.54 / 1.47
+   * - DRC rules failing
+     - M7.W.2, M4.W.3
+     - M7.W.2, M4.W.3
+     - M4.W.3 (tool row)
+
+All 366 M4.W.3 markers lie on macro supply pins (own check). Flat timing on this run reads setup -22.6 ps at SS (``sl0_tagr_scope[51]``) and hold -6.9 ps at FF (``sl4_rpt_valid``), -13.2 ps in shift, the same picture as on rel_top_eco_1. The own power check reads idle 10.3%, report-only 38.0% and memory BIST 93.9% of full load at the top, and the total drop is 2.28% (VDD) and 2.22% (VSS) against 3%.
+
+Not checked: DRC ran on 448 of the die's 2,236 windows, as sign-off samples them.

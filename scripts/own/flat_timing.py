@@ -56,6 +56,14 @@ absent = [str(path) for path in resolved.values() if not path.exists()]
 if absent:
     fail("the top's sign-off run has no resolved constraints: " + ", ".join(absent))
 
+# Each level's own insertion delay and skew, from its sign-off run
+for folder in (args.slice_out, args.top_out):
+    figures = json.loads((Path(folder) / "report.json").read_text()).get("figures", {})
+    if "clock_latency_ns" not in figures or "clock_skew_ns" not in figures:
+        fail(f"{folder}/report.json has no clock latency or skew")
+    print(f"clock {Path(folder).name}: insertion {1e3 * figures['clock_latency_ns']:.1f} ps, "
+          f"skew {1e3 * figures['clock_skew_ns']:.1f} ps, from its sign-off run")
+
 failures = 0
 for corner in CORNERS:
     slice_spef = Path(args.slice_out) / f"parasitics/{corner}.spef"
@@ -88,6 +96,12 @@ for corner in CORNERS:
             print(f"FAIL {mode} {corner}: sta gave no slack (see {log})")
             failures += 1
             continue
+        # The divided register clock is left out: OpenSTA's latency report counts its divider path
+        # twice (1,488 ps at SS, against about 900 ps at its registers in the timing paths).
+        for clock, low, high, skew in re.findall(r"^Clock (\S+)\nrise -> rise\n.*?^\s*(\S+)\s+(\S+) latency\n\s*(\S+) skew",
+                                                 result.stdout, re.M | re.S):
+            if clock == "clk_core":
+                print(f"clock {mode} {corner}: {clock} insertion {low} to {high} ps, skew {skew} ps, rising edges, flat")
         setup, hold = float(found[1]), float(found[2])
         verdict = "PASS" if setup >= 0 and hold >= 0 else "FAIL"
         failures += verdict == "FAIL"

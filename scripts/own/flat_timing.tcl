@@ -27,3 +27,6 @@ puts [format "slack %s %s: setup %.1f ps, hold %.1f ps" $::env(MODE) $::env(CORN
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
+
+# Insertion delay and skew over every sink of both levels, macros and lockup latches included
+report_clock_latency -digits 1

@@ -23,6 +23,7 @@ The top's layout after its ECO stage (flow of commit `a159855`), drawn by `make 
 | Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +1.8 ps | as above |
 | Flat timing across both levels (own script) | slack at least 0 | | setup -20.6 ps at SS, hold -7.9 ps at FF (-16.4 ps in shift), all at slice-edge inputs | rel_top_eco_1 with rel_slice_eco_2 |
 | Clock-pin slew at TT | at most 60 ps | 37.2 ps | 56.5 ps | as above |
+| Clock insertion delay and skew at SS (report only) | | 411 ps, 92 ps | 907 ps, 472 ps; flat, every sink of both levels: 432.5 to 1,071.9 ps | sign-off figures; own flat timing script |
 | Writebacks and reports per 1,000 cycles | at least 950 each | 993 and 999 | 991 and 999 | sign-off bench, workload run |
 | Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 17,781 placed with port and repair buffers | rel_slice_eco_2; rel_top_route_7 |
 | Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.3% after routing | 1,713 x 124 um core, 86.4% with the partitions | sign-off size check |

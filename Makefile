@@ -186,11 +186,11 @@ $(VIEW_BUILD)/$(PARTITION).lef: $(BUILD)/6_final.odb $(VIEW_BUILD)/views.stamp
 	$(call run_stage,IN_DB=$< OUT_LEF=$@ $(OPENROAD) flow/views.tcl,views_lef)
 	@grep "^view:" $(LOGS)/views_lef.log
 
-# Full sign-off of the routed partition
+# Full sign-off of the routed partition; with RECORD=1 its figures go into runs/signoff.csv
 signoff-slice: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) -j 8
+	$(SIGNOFF) run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) -j 8 $(if $(RECORD),--record)
 
-# Every level to GDS, sign-off of each, and the own checks
+# Every level to GDS, sign-off of each, and the own checks; a release run is make signoff RECORD=1
 signoff:
 	scripts/signoff_all.sh
 

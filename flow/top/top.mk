@@ -208,7 +208,7 @@ top-signoff-early: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --early $(TOP_EARLY_INPUT) --out build/signoff_early_top -j 4
 
 top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --out build/signoff/$(TOP_DESIGN) -j 10
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --out build/signoff/$(TOP_DESIGN) -j 10 $(if $(RECORD),--record)
 
 # Drop of the top's grid with the partition's power from its sign-off run, else an estimate
 SLICE_REPORT := build/signoff/rel_slice/report.json

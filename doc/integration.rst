@@ -142,7 +142,7 @@ Both levels are timed with 5% on-chip variation on cells and nets. Setup is sign
 
 ``clk_reg`` does not leave the block, but its phase does. ``reg_phase`` is a core-clock output from a register, high in exactly those ``clk`` cycles that end with a rising edge of ``clk_reg``. An AXI4-Lite master on ``clk`` changes the ``s_axil_`` inputs only after an edge at which it sampled ``reg_phase`` high, and samples the ``s_axil_`` outputs at the same edges (interface specification, section Clocks and resets). In the constraints ``clk_reg`` is a generated clock, ``clk`` divided by two at the output of the clock multiplexer, and the AXI4-Lite budgets count from it. The master's side is therefore timed over two core periods.
 
-Sign-off reads the clock insertion delay of ``rel_top`` at SS as 855 ps, with 427 ps of skew (run rel_top_route_10), and 411 ps with 92 ps of skew inside a partition (run rel_slice_eco_2). Across both levels, the clock reaches its sinks between 429.7 and 1,058.2 ps at SS (our flat timing script on the same two runs). The top's registers lead the partitions' mean register by 40 ps at SS, which gives the slice-edge inputs their setup.
+Sign-off reads the clock insertion delay of ``rel_top`` at SS as 871 ps, with 440 ps of skew, and 411 ps with 92 ps of skew inside a partition (release run of release 1.0). Across both levels, the clock reaches its sinks between 440.2 and 1,079.2 ps at SS (our flat timing script in the same run). The top's registers lead the partitions' mean register by 40 ps at SS, which gives the slice-edge inputs their setup.
 
 Port budgets
 ------------
@@ -285,7 +285,7 @@ March C- takes 10 operations an address, and a run takes 4 x 2,560 + 640 = 10,88
      - [15:8] fail
      - Bit 8 + N is the fail flag of partition N
 
-The top bench's memory BIST runs, one of them with a fault injected into a memory of each partition, pass on the RTL and in sign-off's gate-level simulation of run rel_top_route_10. Our own check ``make own-bist-netlist`` runs them on the top's final netlist with the partition's final netlist in all eight places, so that every one of the 104 memories is tested fault-free and with a stuck bit.
+The top bench's memory BIST runs, one of them with a fault injected into a memory of each partition, pass on the RTL and in sign-off's gate-level simulation of the release run. Our own check ``make own-bist-netlist`` runs them on the top's final netlist with the partition's final netlist in all eight places, so that every one of the 104 memories is tested fault-free and with a stuck bit.
 
 Power and IR drop
 -----------------
@@ -294,7 +294,7 @@ Full load is the bench's sustained workload, in which all eight partitions walk 
 
 The specification allows a static drop of 3% on each rail at 1.25 times full-load power. That is 2.4% at full load, which we split into 0.6% inside a partition, from its M6 straps, and 1.8% in the top's grid, from the bumps. The two drops add, and our check ``make own-ir-total`` sums them at 1.25 times full load. On VDD that gives 1.25 x (1.54% + 0.286%) = 2.28%.
 
-The figures below are those of the runs named. The release run's figures will take their place.
+The figures below are those of the release run of release 1.0 (runs rel_slice_release_1_0 and rel_top_release_1_0, commit ``1c5a831``).
 
 .. list-table::
    :header-rows: 1
@@ -309,32 +309,32 @@ The figures below are those of the runs named. The release run's figures will ta
      - 
      - 47.8 mW
      - 388.9 mW
-     - rel_slice_eco_2, rel_top_route_10
+     - release run
    * - Idle cell power over full load
      - 15%
      - 6.3%
      - 10.1%
-     - rel_slice_eco_2, rel_top_route_10
+     - release run
    * - Report-only power over full load, memories included
      - 45%
      - 37.1%
      - 37.7%
-     - rel_slice_eco_2, rel_top_route_10
+     - release run
    * - Memory BIST power over full load
      - 100%
      - 95.5%
      - 93.1%
-     - rel_slice_eco_2, rel_top_route_10
+     - release run
    * - Static drop at full load (sign-off)
      - 0.6% and 1.8%
      - 0.286% VDD, 0.300% VSS
      - 1.54% VDD, 1.47% VSS
-     - rel_slice_eco_2, rel_top_route_10
+     - release run
    * - Drop from the bumps to a partition's cells at 1.25 times full load
      - 3%
      - 
      - 2.28% VDD, 2.22% VSS
-     - rel_top_route_10 with rel_slice_eco_2
+     - release run
 
 The top's figures cover the whole block, partitions included. Our power script simulates the partitions as RTL inside the top, and their share of each top ratio comes from the partition bench's own windows.
 
@@ -395,17 +395,16 @@ Sign-off status
      - Run
      - Result
    * - ``rel_slice``
-     - rel_slice_eco_2 (layout of commit ``e0aa6b6``, judged again on the bench of commit ``2c14c64``)
-     - SIGNOFF PASS, all 28 checks in every mode and corner
+     - rel_slice_release_1_0 (release 1.0, commit ``1c5a831``)
+     - SIGNOFF PASS, every check in every mode and corner
    * - ``rel_top``
-     - rel_top_route_10 (flow of commit ``8538645``, ECO stage included, on the partition of rel_slice_eco_2 with its derated views)
+     - rel_top_release_1_0 (release 1.0, commit ``1c5a831``, ECO stage included, on the partition of the same run with its derated views)
      - SIGNOFF OPEN, 28 checks passing and DRC rule M4.W.3 open
 
 Only SIGNOFF PASS counts as signed off, and the block as a whole is not. These items are open:
 
 * **DRC rule M4.W.3 at the top.** All 366 markers lie on the M4 pads of the partition's M4 to M5 vias on the memories' supply pins. The top's DRC reads the memories inside the partition's GDS as empty cells, and each pad then stands alone. The partition's own DRC reads the same memories as their LEF pins, into which the pads merge, and passes. This is the sign-off command's reading. It stands as a ``tool:`` row in ``signoff/pending``, and our check ``make own-nested-macro-pins`` stands in for the rule. It finds every marker on a memory supply pin inside a partition. A chip-level run of the same deck on this GDS will report the same markers.
-* **One clean run.** No single ``make signoff`` from a clean checkout has yet rebuilt both levels and run every check, so the figures here come from the stage-by-stage runs that they name, and release 1.0 has not been made.
 
-Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode on rel_top_route_10 with rel_slice_eco_2. The slice-edge inputs have the least hold margin at FF (about 4.7 ps flat in shift at ``sl4_rpt_valid``), so a chip that adds skew or delay between its own registers and these ports should time them flat.
+Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. The slice-edge inputs have the least hold margin at FF (5.1 ps flat in every mode at ``sl2_rpt_sync``), so a chip that adds skew or delay between its own registers and these ports should time them flat.
 
 Two more limits apply to all figures here. Both levels' DRC runs the deck on a sample of windows (49 of 242 in the partition, 448 of 2,236 at the top), and a rule broken in a few places can pass unseen. The memory models are abstract and typical only. Their timing is typical with a doubled derate, and their power and the drop that it causes are estimates.

@@ -21,3 +21,5 @@ rel_top_route_8,2026-12-25,d510df4+,top,6_2_global_route,0.0,0,,,,,87,stopped: w
 rel_top_route_9,2026-12-25,8538645*,top,6_final,0.0,0,8.5,0,366,2635.6,86.7,flow of commit 8538645 in a work tree with the same settings (comments differ); sign-off: all timing passes; DRC M4.W.3 366 (tool row); record failed on cell area 2635.6 um2 (hold buffers); flat timing passes every mode and corner (hold 4.2 ps at FF); slice inputs +25.8 ps setup at SS and +8.5 ps hold at FF through the derated views
 rel_top_route_10,2026-12-26,8538645,top,6_final,0.0,0,8.6,0,366,2635.6,86.7,SIGNOFF OPEN: 28 checks pass; open only DRC M4.W.3 (366 markers; tool row with own check); setup 0.0 ps is the lockup latches' borrowing and +25.6 ps at the slice inputs; hold 8.6 ps at FF; drop 1.54% VDD and 1.47% VSS; clock-pin slew 38.7 ps at TT; 25847 placed cells; figures recorded in runs/signoff.csv
 rel_slice_eco_2 (bench 2c14c64),2026-12-25,8538645,partition,6_final,26.7,0,6.5,0,0,4691.8,54.3,"SIGNOFF PASS again on the same layout with the bench of commit 2c14c64 (report acceptance with bank conflicts,  walk branch stop,  R12 worst case); mutants 28 of 30 and 20 of 20; figures recorded in runs/signoff.csv"
+rel_slice_release_1_0,2026-12-26,1c5a831,partition,6_final,26.7,0,6.5,0,0,4691.8,54.3,"release run of release 1.0 (make signoff RECORD=1 from a clean clone): SIGNOFF PASS; layout and figures equal rel_slice_eco_2; figures recorded in runs/signoff.csv"
+rel_top_release_1_0,2026-12-26,1c5a831,top,6_final,0.0,0,7.7,0,366,2631.5,86.7,"release run of release 1.0: SIGNOFF OPEN, 28 checks pass; open only DRC M4.W.3 (366 markers; tool row with own check); setup 0.0 ps is the lockup latches' borrowing and +16.5 ps at the slice inputs; hold +9.2 ps at the slice inputs; flat hold 5.1 ps at FF; clock-pin slew 57.8 ps at TT; 25848 placed cells; figures recorded in runs/signoff.csv"

@@ -29,16 +29,16 @@ rel_top,bench_rpt_per_kcycle,999
 rel_top,bench_sustained_end_ns,11030
 rel_top,bench_sustained_start_ns,5869
 rel_top,bench_wb_per_kcycle,991
-rel_top,cell_area_um2,2635.64
+rel_top,cell_area_um2,2631.46
 rel_top,core_area_um2,212793
 rel_top,die_area_um2,220750
 rel_top,excepted_endpoints,20
 rel_top,exceptions,11
-rel_top,hold_slack_ns,0.008555
+rel_top,hold_slack_ns,0.007703
 rel_top,max_delays_ns,1.25
 rel_top,period_ns,1.25
-rel_top,power_mw,388.932
+rel_top,power_mw,388.938
 rel_top,setup_slack_ns,0
 rel_top,synth_cells,6941
 rel_top,timed_endpoints,40968
-rel_top,wire_length_um,245284
+rel_top,wire_length_um,245222

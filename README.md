@@ -4,30 +4,31 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 ![rel_top routed](runs/rel_top_routed.png)
 
-The top as routed in run rel_top_route_10 (1,718 x 129 um, the eight partitions below the strip of the top's own logic), drawn by `make top-image-routed`.
+The top as routed in the release run rel_top_release_1_0 (1,718 x 129 um, the eight partitions below the strip of the top's own logic), drawn by `make top-image-routed`.
 
-**Status: not signed off.** `rel_slice` has SIGNOFF PASS. `rel_top` has SIGNOFF OPEN, with one `tool:` row open in `signoff/pending` and every other check passing. Only SIGNOFF PASS is signed off, so the block as a whole is not. The figures below come from these runs, which were run stage by stage from the commits named, not from one clean `make signoff`:
+**Status: released as 1.0, not signed off.** The figures in this README come from the release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
 
-* `rel_slice`: run rel_slice_eco_2 (layout of commit `e0aa6b6`), judged again on the bench of commit `2c14c64` (sign-off at commit `8538645`), ends in **SIGNOFF PASS**, all 28 checks passing in every mode and corner, with its figures recorded in `runs/signoff.csv`.
-* `rel_top`: run rel_top_route_10 (flow of commit `8538645`, on the partition of rel_slice_eco_2 with its derated views, ECO stage included) ends in **SIGNOFF OPEN**, with 28 checks passing and its figures recorded in `runs/signoff.csv`. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row, and the own check `make own-nested-macro-pins` stands in for it. Flat timing across both levels passes in every mode at SS and FF.
+* `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner.
+* `rel_top` (run rel_top_release_1_0, on the eight partitions of the same run) ends in **SIGNOFF OPEN**, with 28 checks passing. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row in `signoff/pending`, and the own check `make own-nested-macro-pins` stands in for it. Only SIGNOFF PASS is signed off, so the block as a whole is not.
+* Flat timing across both levels passes in every mode at SS and FF, and every own check passes.
 
-Figures below name their runs. `runs/runs.csv` lists every layout run, `runs/rel_top_derates.rst` tells how the top met flat timing, and `runs/signoff.csv` holds sign-off's recorded figures.
+`runs/signoff.csv` holds the figures that both sign-off runs recorded. `runs/runs.csv` lists every layout run, and `runs/rel_top_derates.rst` tells how the top met flat timing.
 
 ## Targets and results
 
 | Target | Specification | `rel_slice` | `rel_top` | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | 0.0 ps (the lockup latches borrow), +25.6 ps at the slice-edge inputs | slice: rel_slice_eco_2; top: rel_top_route_10 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +8.6 ps | as above |
-| Flat timing across both levels, SS and FF, every mode (own script) | slack at least 0 | | passes: setup 0.0 ps at SS (the lockup latches borrow), hold +4.2 ps at FF (+4.7 ps in shift, `sl4_rpt_valid`) | rel_top_route_10 with rel_slice_eco_2 |
-| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 38.7 ps | as above |
-| Clock insertion delay and skew at SS (report only) | | 411 ps, 92 ps | 855 ps, 427 ps; flat, every sink of both levels: 429.7 to 1,058.2 ps | sign-off figures; own flat timing script |
+| Setup at SS, 5% OCV, 35 ps uncertainty, 1.25 ns, every mode | slack at least 0 | +26.7 ps | 0.0 ps (the lockup latches borrow); +16.5 ps at the slice-edge inputs (own script on sign-off's parasitics) | sign-off, release run |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps | +7.7 ps; +9.2 ps at the slice-edge inputs | as above |
+| Flat timing across both levels, SS and FF, every mode (own script) | slack at least 0 | | passes: setup 0.0 ps at SS (the lockup latches borrow), hold +5.1 ps at FF in every mode (`sl2_rpt_sync` into `u_slice2`), +21.0 ps at SS | own flat timing, release run |
+| Clock-pin slew at TT | at most 60 ps | 37.2 ps | 57.8 ps (`exact_request[0]_reg/CLK`) | sign-off, release run |
+| Clock insertion delay and skew at SS (report only) | | 411 ps, 92 ps | 871 ps, 440 ps; flat, every sink of both levels: 440.2 to 1,079.2 ps | sign-off figures; own flat timing script |
 | Writebacks and reports per 1,000 cycles | at least 950 each | 993 and 999 | 991 and 999 | sign-off bench, workload run |
-| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 25,847 placed with port, repair and hold buffers | rel_slice_eco_2; rel_top_route_10 |
+| Cells | 22,000 a partition, 14,000 at the top (limits 44,000 and 28,000) | 24,522 logic cells (25,927 synthesized), 31,256 placed | 6,700 logic cells (6,941 synthesized), 25,848 placed with port, repair and hold buffers | sign-off, release run |
 | Partition shape and utilization | about 2:1, 53% | 206 x 104 um core, 54.3% after routing | 1,713 x 124 um core, 86.7% with the partitions | sign-off size check |
-| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 3.3% of cells | own Vt script |
+| SLVT share | at most 28% | 12.8% of cells, 9.3% of cell area | 3.2% of cells | own Vt script |
 | Static IR drop at full load (the walks) | 0.6% partition, 1.8% top | 0.300% VSS, 0.286% VDD | 1.54% VDD, 1.47% VSS | sign-off ir |
-| Drop from the bumps to a partition's cells at 1.25 times full load (own script) | 3% | | 2.28% VDD, 2.22% VSS | both runs above |
+| Drop from the bumps to a partition's cells at 1.25 times full load (own script) | 3% | | 2.28% VDD, 2.22% VSS | own script, release run |
 | Idle cell power / full load | at most 15% | 6.3% | 10.1% | own power script |
 | Report-only power / full load, with macros | at most 45% | 37.1% | 37.7% | own power script (macros from the specification's figures, an estimate) |
 | Memory BIST power / full load (design review R10) | at most 100% | 95.5% | 93.1% | own power script |
@@ -46,24 +47,23 @@ Closed:
 * The specification (`doc/interface.rst`), the plan with its budgets (`doc/plan.rst`), the design review table with the cases of both reviews (`doc/design_review.rst`), the Murphi models of the release protocol and the bank pipeline, the latter also in the variant that the RTL implements, where a missed probe installs its row (`doc/model_check.rst`, `make model`, 2,735,184 states in about 50 s), and the integration notes (`doc/integration.rst`).
 * Full RTL of both levels at full size (104 macros), the Python reference model, and both benches passing every run on the RTL and on the netlists, with the throughput figures above. Both levels meet their mutant and coverage bars, and coverage runs in CI.
 * RTL freeze at commit `3d6b427` (Sabahel-REL plan, RTL freeze), with the slice-edge pin order of `flow/rel_slice.pins`. The outlines meet the specification's goals on `die_area_um2` (22,721 um2 against 22,800 for `rel_slice`, 220,750 um2 against 221,000 for `rel_top`).
-* `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS (run rel_slice_eco_2, judged again on the bench of commit `2c14c64`).
+* `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS in the release run. Its final DEF is byte for byte that of the earlier stage-by-stage run rel_slice_eco_2, and its figures are the same, so the partition's flow repeats exactly.
 * The partition's timing views carry its on-chip variation. `flow/views.tcl` measures each input's setup and hold slack without and with the partition's derates, and `flow/view_derates.py` adds the difference to the view's values (43.4 ps of setup and 35.5 ps of hold at `tagr_scope[51]` at SS). `make own-view-derates` checks that the values follow the derates.
-* `rel_top` from RTL to GDS: the eight partitions as hardened blocks, the balanced trunk to their clock pins with the top's registers leading the partitions by 40 ps, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, routing on M1 to M7, and a scripted ECO stage on the routed database (`make top-eco`). Run rel_top_route_10 ends in SIGNOFF OPEN, with timing in every mode and corner, the drop, slew, clocks, routing, LVS, gate-level simulation and power passing.
-* Flat timing of both levels' netlists and sign-off parasitics (`make own-flat-timing`) passes at SS and FF in func, shift, capture and bist on rel_top_route_10 with rel_slice_eco_2 (setup 0.0 ps at SS, which is the lockup latches' borrowing; hold 9.1 ps at SS and 4.2 ps at FF, 4.7 ps in shift at `sl4_rpt_valid`).
-* The own checks run in `make own-checks`, and each fails on a damaged input (`make own-checks-bad`). On rel_slice_eco_2 and rel_top_route_10 they pass: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, the power ratios of both levels with the memory BIST run, flat timing, the total drop, the check that every M4.W.3 marker of the top lies on a macro pin inside a partition, memory BIST on the final netlists, the clock branches stopping on the partition's RTL and netlists, and the views' derates.
-* Memory BIST on the final netlists (`make own-bist-netlist`). The top bench's runs `bist` and `bist_fault` drive the BIST procedure through the top's ports on the top's final netlist, with the partition's final netlist in all eight places, with the kit cell models and our macro models. On rel_top_route_10 with rel_slice_eco_2 it took 528 s, 466 s of them to build the bench with Verilator. Every memory passed March C- in two fault-free runs, one from random and one from all-ones start values, and had one stuck bit in one of 16 fault runs, each with stuck bits in banks and writeback macros of five to eight partitions at once. In every run `BIST_STATUS` read exactly the expected fail bits, and each faulty partition's `bist_fail` rose 4 cycles after the first read of the stuck bit, at the specification's bound. Verilator is two-state, so unknowns are checked by a four-state Icarus run of the same netlists, which covers reset and the start of BIST only.
-* `make handoff` writes the views, netlists, parasitics, constraints, scan chains and the power and drop reports of both levels into `build/handoff/`, with a manifest (`flow/handoff.mk`). Excerpts of the power and drop reports and the two drop maps are in `runs/power_ir/`.
+* `rel_top` from RTL to GDS: the eight partitions as hardened blocks, the balanced trunk to their clock pins with the top's registers leading the partitions by 40 ps, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, routing on M1 to M7, and a scripted ECO stage on the routed database (`make top-eco`). The release run ends in SIGNOFF OPEN, with timing in every mode and corner, the drop, slew, clocks, routing, LVS, gate-level simulation and power passing.
+* Flat timing of both levels' netlists and sign-off parasitics (`make own-flat-timing`) passes at SS and FF in func, shift, capture and bist in the release run (setup 0.0 ps at SS, which is the lockup latches' borrowing; hold 21.0 ps at SS and 5.1 ps at FF in every mode, at `sl2_rpt_sync`).
+* The own checks run in `make own-checks`, and each fails on a damaged input (`make own-checks-bad`). In the release run they pass: scan shift through all eight chains of both levels, the four-state reset simulation, the `clk_reg` edge check, the Vt share and utilization, the power ratios of both levels with the memory BIST run, flat timing, the total drop, the check that every M4.W.3 marker of the top lies on a macro pin inside a partition, memory BIST on the final netlists, the clock branches stopping on the partition's RTL and netlists, and the views' derates.
+* Memory BIST on the final netlists (`make own-bist-netlist`). The top bench's runs `bist` and `bist_fault` drive the BIST procedure through the top's ports on the top's final netlist, with the partition's final netlist in all eight places, with the kit cell models and our macro models. In the release run it took 610 s, 520 s of them to build the bench with Verilator. Every memory passed March C- in two fault-free runs, one from random and one from all-ones start values, and had one stuck bit in one of 16 fault runs, each with stuck bits in banks and writeback macros of five to eight partitions at once. In every run `BIST_STATUS` read exactly the expected fail bits, and each faulty partition's `bist_fail` rose 4 cycles after the first read of the stuck bit, at the specification's bound. Verilator is two-state, so unknowns are checked by a four-state Icarus run of the same netlists, which covers reset and the start of BIST only.
+* `make handoff` writes the views, netlists, parasitics, constraints, scan chains and the power and drop reports of both levels into `build/handoff/`, with a manifest (`flow/handoff.mk`). Excerpts of the power and drop reports and the two drop maps are in `runs/power_ir/`, from the release run.
+* One clean `make signoff` in one invocation from a clean checkout, with `build/` empty, and release 1.0 from it (section Release 1.0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-* `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so on rel_top_route_10. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins.
-* One clean `make signoff`. No single invocation from a clean checkout has yet rebuilt both levels and run every check. The figures above come from stage-by-stage runs of the commits they name. A clean run of an earlier commit was stopped in the partition's routing, because the top's flow was about to change.
-* Release 1.0 has not been made. It needs the clean run above and then `make handoff` from it.
+* `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
-* The slice-edge inputs of the top are paid for with hold buffers. The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+25.6 ps), and hold repair adds delay cells on the inputs at FF: the top holds 16,863 `BUFx2` against 8,752 before the lead, 584 um2 more cell area. A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 4.2 ps, under the 10 ps that we would like.
-* Detailed routing does not repeat to the picosecond: the same top flow read -41.4 and -41.3 ps of setup after detailed routing in two runs (rel_top_route_9 and rel_top_route_10).
+* The slice-edge inputs of the top are paid for with hold buffers. The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.
+* The top's detailed routing does not repeat exactly: the same flow on the same partition read -41.4, -41.3 and -28.1 ps of setup after detailed routing in three runs (rel_top_route_9, rel_top_route_10 and the release run), the ECO stage then repairs it, and the clock-pin slew at TT came to 38.7 ps in rel_top_route_10 and 57.8 ps (limit 60) in the release run. The partition's flow repeated exactly.
 * The partition's DRC and the top's each run the deck on a sample of windows (49 of 242 and 448 of 2,236), so a rule broken in a few places can pass unseen.
 * One mutant of `rel_slice` survives sign-off's bench on the default draw, and one more is equivalent (sign-off mutants run on the bench of commit `2c14c64`, 28 of 30 and 20 of 20, where commit `4ae3f6a` left five). The survivor keeps the filter clock branch running. No port can show that under any input, but the own check `make own-clock-stops` catches it on the RTL and on the netlists. The equivalent one (`zero_now`) rewrites the already zero row of the last sweep, which a one-off SymbiYosys proof of the bank confirms (design review, section Surviving mutants). The draws of `--seed 2` and `--seed 3` leave one other survivor each.
 * The 7-cycle visibility bound (design review R12) is asserted in the slice bench at its worst case, built explicitly in the saturation run (filter branch stopped, both banks of the key missing with a dirty row to replace): the drop at zero must reach `sts_exact` within 8 cycles, one for the output register. It measures 7 on the RTL and on both netlists. `sts_exact` is the only port where that timing shows, so the bound is checked through it.
@@ -76,7 +76,9 @@ Known weaknesses, found by the benches, the probes or by reasoning:
 
 ## Release 1.0
 
-Not made yet. The release is a clean checkout, `make signoff` in one invocation with `build/` empty (about five hours: the partition's flow with its ECO about two, its sign-off and views, the top's flow with its ECO, the top's sign-off, the own checks and `make handoff`), and the hand-off folder from that run. Its figures will replace the stage-by-stage ones above, and this section will name its commit.
+Release 1.0 is commit `1c5a831`. Its release run was one `make signoff RECORD=1` from a fresh clone of that commit with `build/` empty, on 2026-12-26 from 01:32 to 06:36 UTC, on a machine that ran a flow trial beside it. It rebuilt both levels to GDS with their ECO stages, ran `signoff run` on both (partition SIGNOFF PASS, top SIGNOFF OPEN on the M4.W.3 `tool:` row alone), ran every own check (all passed) and built the hand-off folder with `make handoff`. `runs/release_1_0.rst` records each step with the tools' own lines and what went unchecked, and `runs/signoff.csv` holds the figures that the run recorded.
+
+The block is released for integration but not signed off, since the top's sign-off stands open on DRC rule M4.W.3 (see above), and only SIGNOFF PASS counts. The hand-off folder is built, not committed: `make signoff` or `make handoff` writes it into `build/handoff/`, with a manifest that names each file, its generator and its run. `doc/integration.rst` says how to use it.
 
 ## Building and checking
 
@@ -91,7 +93,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |
 | `make tb-slice`, `make -f tb/top.mk top-bench` | The two benches as sign-off runs them |
 | `make model` | The Murphi models (release protocol, bank pipeline, and the bank pipeline in the RTL's variant, `make model-bank-rtl`) |
-| `make handoff` | The hand-off folder `build/handoff/` from the final databases and sign-off runs of both levels: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode, the slice-edge pin order, scan chains, and the power and drop reports with drop maps, with a manifest; it needs matplotlib, which its own target installs with pip if missing (9 minutes on rel_top_route_10) |
+| `make handoff` | The hand-off folder `build/handoff/` from the final databases and sign-off runs of both levels: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, the SDC of each mode, the slice-edge pin order, scan chains, and the power and drop reports with drop maps, with a manifest; it needs matplotlib, which its own target installs with pip if missing (12 minutes in the release run) |
 | `make own-checks` | The project's own checks: scan shift, four-state reset, clock edges at the shift to capture change, power ratios with the memory BIST run, Vt share and utilization, flat timing, total drop, the top's M4.W.3 markers on macro pins, memory BIST on the final netlists of both levels, the clock branches stopping on the partition's RTL and netlists, and the partition views carrying its derates; `make own-checks-bad` shows each failing on a damaged input |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.

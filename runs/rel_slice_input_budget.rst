@@ -68,9 +68,56 @@ Without the lead, the top's hold repair put in 6,791 hold buffers against 9,542 
     slack repaired SS capture: setup -6.7 ps (tns -13.3), hold 47.9 ps (tns 0.0)
     slack SS: setup -7.3 ps (tns -14.9), hold 49.3 ps (tns 0.0)
 
-@SIGNOFF@
+Sign-off of the trial's top read all timing as passing, in every mode and corner, through the partition's derated views of the trial::
+
+    PASS  slack        60 of 60 items passed, 209 s
+    OPEN  drc          (rule M4.W.3, 366 markers, the pending tool: row)
+    SIGNOFF FAIL rel_top (not signed off): 28 passed; failed: record; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` fails because the figures moved more than the 2% that it allows against those recorded on the branch (cell area 2,443.3 against 2,635.6 um2); a trial records nothing. Our edge script on sign-off's parasitics read the slice-edge inputs at +18.8 ps of setup at SS (``sl7_rpt_valid``; ``tagr_scope`` now keeps +86.7 ps or more) and +6.4 ps of hold at FF in func and shift (``sl2_rpt_valid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Trial
+   * - Setup at the slice-edge inputs, SS
+     - +16.5 ps (``tagr_scope``)
+     - +18.8 ps (``rpt_valid``)
+   * - Hold at the slice-edge inputs, FF
+     - +9.2 ps
+     - +6.4 ps
+   * - Hold, sign-off's worst
+     - +7.7 ps
+     - +6.4 ps
+   * - Top: placed cells, cell area
+     - 25,848, 2,631.5 um2
+     - 23,070, 2,443.3 um2
+   * - Top: ``BUFx2``
+     - 16,357
+     - 13,631
+   * - Partition: cell area (eight of them)
+     - 4,691.8 um2 (37,534 um2)
+     - 4,745.7 um2 (37,966 um2)
+   * - Clock-pin slew at TT, top
+     - 57.8 ps
+     - 51.2 ps
+   * - Drop, VDD
+     - 1.54%
+     - 1.54%
+
+So the trial takes 2,778 cells and 188 um2 out of the top, but the eight partitions grow by 431 um2, and the block as a whole by 243 um2. The margin of the slice-edge inputs stays about where it was, with hold lower than in the release. 
+
+Flat timing of the trial (``make own-flat-timing`` on both levels' netlists and sign-off's parasitics) passes at SS in every mode (setup 0.0 ps, the lockup latches' borrowing; hold 28.4 ps) and at FF in func, shift and capture, but with only 1.6 ps of hold, from ``sl2_rpt_valid`` into ``u_slice2/sts_idle_reg``; the release has 5.1 ps there (``sl2_rpt_sync``)::
+
+    PASS func FF: setup WNS 196.2 ps, hold WNS 1.6 ps
+    PASS shift FF: setup WNS 4571.2 ps, hold WNS 1.6 ps
+    PASS capture FF: setup WNS 112.8 ps, hold WNS 1.6 ps
+
+Its bist mode at FF had not finished when this record was written.
 
 Next
 ----
 
-The partition's budget removed the cause at ``tagr_scope``, and a third of the top's hold buffers with it. ``rpt_valid`` is a single control input whose capture inside the partition needs more hold at the top than the other inputs, so its next fix belongs inside the partition too: its hold budget (the minimum input delay) should carry the top's derated clock as the setup budget now does, so that the partition's own flow puts the delay where it also sees the setup. This trial has not been merged, and the release's flow keeps the lead.
+The partition's budget removed the cause at ``tagr_scope``, and 2,726 of the top's ``BUFx2`` with it, but the partition's own hold repair spent more area than the top saved, and flat hold fell from 5.1 to 1.6 ps. The binding inputs are now ``rpt_valid`` and ``rpt_sync``, single control inputs whose capture inside the partition needs more hold at the top than the other inputs. Their fix belongs inside the partition too: a hold budget (the minimum input delay) that carries the top's derated clock as the setup budget now does, so that the partition's own flow puts the delay where it also sees the setup. The trial has not been merged; release 1.0 keeps the 40 ps lead.

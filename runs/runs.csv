@@ -23,3 +23,5 @@ rel_top_route_10,2026-12-26,8538645,top,6_final,0.0,0,8.6,0,366,2635.6,86.7,SIGN
 rel_slice_eco_2 (bench 2c14c64),2026-12-25,8538645,partition,6_final,26.7,0,6.5,0,0,4691.8,54.3,"SIGNOFF PASS again on the same layout with the bench of commit 2c14c64 (report acceptance with bank conflicts,  walk branch stop,  R12 worst case); mutants 28 of 30 and 20 of 20; figures recorded in runs/signoff.csv"
 rel_slice_release_1_0,2026-12-26,1c5a831,partition,6_final,26.7,0,6.5,0,0,4691.8,54.3,"release run of release 1.0 (make signoff RECORD=1 from a clean clone): SIGNOFF PASS; layout and figures equal rel_slice_eco_2; figures recorded in runs/signoff.csv"
 rel_top_release_1_0,2026-12-26,1c5a831,top,6_final,0.0,0,7.7,0,366,2631.5,86.7,"release run of release 1.0: SIGNOFF OPEN, 28 checks pass; open only DRC M4.W.3 (366 markers; tool row with own check); setup 0.0 ps is the lockup latches' borrowing and +16.5 ps at the slice inputs; hold +9.2 ps at the slice inputs; flat hold 5.1 ps at FF; clock-pin slew 57.8 ps at TT; 25848 placed cells; figures recorded in runs/signoff.csv"
+rel_slice_budget_1,2026-12-26,389a830,partition,6_final,38.3,0,7.2,0,0,4745.7,54.6,"trial on branch budget beside the release run: slice-edge inputs keep 60 ps more (input delay 560); SIGNOFF PASS (29 checks); tagr_scope slack against the old budget 29.6 -> 304.8 ps; 4359 HB hold cells against 3834"
+rel_top_budget_1,2026-12-26,389a830,top,6_final,0.0,0,6.4,0,366,2443.3,86.6,"trial on branch budget, no register lead, on rel_slice_budget_1: sign-off timing passes in every mode and corner; FAIL on record only (figures moved, nothing recorded) and DRC M4.W.3 (tool row); 6791 hold buffers inserted against 9542; 23070 placed cells; slice inputs +18.8 ps setup (rpt_valid) and +6.4 ps hold"

@@ -120,4 +120,4 @@ Its bist mode at FF had not finished when this record was written.
 Next
 ----
 
-The partition's budget removed the cause at ``tagr_scope``, and 2,726 of the top's ``BUFx2`` with it, but the partition's own hold repair spent more area than the top saved, and flat hold fell from 5.1 to 1.6 ps. The binding inputs are now ``rpt_valid`` and ``rpt_sync``, single control inputs whose capture inside the partition needs more hold at the top than the other inputs. Their fix belongs inside the partition too: a hold budget (the minimum input delay) that carries the top's derated clock as the setup budget now does, so that the partition's own flow puts the delay where it also sees the setup. The trial has not been merged; release 1.0 keeps the 40 ps lead.
+The partition's budget removed the cause at ``tagr_scope``, and 2,726 of the top's ``BUFx2`` with it, but the partition's own hold repair spent more area than the top saved, and flat hold fell from 5.1 to 1.6 ps. The binding input is now ``rpt_valid``, a single control input whose capture inside the partition needs more hold at the top than the other inputs. Its fix belongs inside the partition too: a hold budget (the minimum input delay) that carries the top's derated clock as the setup budget now does, so that the partition's own flow puts the delay where it also sees the setup. The trial has not been merged; release 1.0 keeps the 40 ps lead.

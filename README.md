@@ -8,7 +8,7 @@ The top as routed in the release run rel_top_release_1_0 (1,718 x 129 um, the ei
 
 **Status: released as 1.0, not signed off.** The figures in this README come from the release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
 
-* `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner.
+* `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner (its lock check, which had nothing to compare inside the run, passed when run on its own afterwards).
 * `rel_top` (run rel_top_release_1_0, on the eight partitions of the same run) ends in **SIGNOFF OPEN**, with 28 checks passing. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row in `signoff/pending`, and the own check `make own-nested-macro-pins` stands in for it. Only SIGNOFF PASS is signed off, so the block as a whole is not.
 * Flat timing across both levels passes in every mode at SS and FF, and every own check passes.
 

@@ -34,9 +34,10 @@ PARTITION_SDC = $(filter-out %_view.sdc,$(wildcard constraints/$(PARTITION)_*.sd
 COMMON_INPUTS := flow/asap7.tcl $(SETTINGS) flow/stamp.sh
 TOOL_VERSIONS = $(shell $(YOSYS) -V; openroad -version)
 
-# Stage logs: the last lines of a failing stage are shown
+# Stage logs: the last lines of a failing stage are shown. The digest of a stage's output
+# compares two rebuilds; the databases are written byte for byte alike where the tools repeat.
 run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }; \
-  echo "$(2): $$(( $$(date +%s) - start )) s"
+  echo "$(2): $$(( $$(date +%s) - start )) s$$(test -f $@ && echo ", digest $$(md5sum < $@ | cut -c1-12)")"
 
 .PHONY: all synth floorplan pdn scan global_place place cts global_route route eco final gds views \
 	image image-routed pins ci ci-flow flow-checks check-floorplan check-floorplan-damaged signoff-early \
@@ -96,9 +97,9 @@ $(BUILD)/6_1_cts.stamp: FORCE
 $(BUILD)/6_2_global_route.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/global_route.tcl $(PARTITION_SDC)
 $(BUILD)/6_3_detail_route.stamp: FORCE
-	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/detail_route.tcl
+	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/detail_route.tcl flow/route_check.tcl
 $(BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/eco.tcl $(PARTITION_SDC)
+	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/eco.tcl flow/route_check.tcl $(PARTITION_SDC)
 $(BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/final.tcl $(PARTITION_SDC)
 $(BUILD)/6_final.gds.stamp: FORCE
@@ -156,7 +157,7 @@ $(BUILD)/6_3_detail_route.odb: $(BUILD)/6_2_global_route.odb $(BUILD)/6_3_detail
 
 # Timing ECO on the routed database
 $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_detail_route.odb $(BUILD)/6_4_eco.stamp
-	$(call run_stage,IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/eco.tcl,6_4_eco)
+	$(call run_stage,IN_DB=$< OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl,6_4_eco)
 	@grep -E "^(slack|eco:)" $(LOGS)/6_4_eco.log
 
 # Fill, the final database, DEF and netlist

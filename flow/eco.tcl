@@ -7,6 +7,7 @@
 # better than sign-off's, so setup is repaired to a 30 ps margin.
 source flow/asap7.tcl
 source $::env(SETTINGS)
+source flow/route_check.tcl
 set_thread_count $thread_count
 
 read_db $::env(IN_DB)
@@ -93,9 +94,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
-detailed_route -droute_end_iter $route_end_iteration -verbose 0
+detailed_route -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
 global_connect
 check_placement -verbose
+check_routing eco $::env(REPORT_DIR)/6_4_eco_drc.rpt $::env(OUT_DB)
 
 # Written before extraction, which drops the router's patches: read back from a database
 # written after it, ten M2 patches were missing from the GDS.

@@ -9,11 +9,25 @@ passed=0
 failed=0
 failures=""
 
+# step NAME [STEP ...] -- COMMAND: a step whose earlier steps failed is not run, and counts as failed,
+# so that no sign-off run or check reads a database that its stage did not finish cleanly
 step() {
   local name=$1
   shift
+  local blocked=""
+  while [ "$1" != "--" ]; do
+    case " $failures " in *" $1 "*) blocked="$blocked $1" ;; esac
+    shift
+  done
+  shift
   local started=$SECONDS
   echo "=== $name: $*"
+  if [ -n "$blocked" ]; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name FAILED: not run, since$blocked failed"
+    return
+  fi
   if "$@" > "build/signoff_all/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "--- $name passed in $((SECONDS - started)) s"
@@ -27,19 +41,19 @@ step() {
 }
 
 # Partition; its timing views take the parasitics of its sign-off run
-step slice_gds make gds
-step slice_signoff make signoff-slice
-step slice_views make views
+step slice_gds -- make gds
+step slice_signoff slice_gds -- make signoff-slice
+step slice_views slice_gds -- make views
 
 # Top, on the partition's views and GDS
-step top_gds make top-gds
-step top_signoff make top-signoff
+step top_gds slice_views -- make top-gds
+step top_signoff top_gds -- make top-signoff
 
 # Own checks on both levels
-step own_checks make own-checks
+step own_checks top_gds -- make own-checks
 
 # Hand-off folder for chip integration
-step handoff make handoff
+step handoff top_gds -- make handoff
 
 echo
 echo "failed steps:${failures:- none}"

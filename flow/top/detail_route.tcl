@@ -1,6 +1,7 @@
 # rel_top detailed route
 source flow/asap7.tcl
 source $::env(SETTINGS)
+source flow/route_check.tcl
 set_thread_count $thread_count
 
 read_db $::env(IN_DB)
@@ -14,17 +15,6 @@ set antenna_count [check_antennas -report_file $::env(REPORT_DIR)/6_3_antenna.rp
 puts "antenna: $antenna_count nets over the limit"
 
 # Open nets and markers
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-set markers 0
-if {[file exists $::env(REPORT_DIR)/6_3_route_drc.rpt]} {
-  set handle [open $::env(REPORT_DIR)/6_3_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
-puts "route: $unrouted nets unrouted, $markers router markers"
+check_routing route $::env(REPORT_DIR)/6_3_route_drc.rpt $::env(OUT_DB)
 
 write_db $::env(OUT_DB)

@@ -5,6 +5,7 @@
 # mode's constraints on extracted parasitics and routes every signal net again from its guides.
 source flow/asap7.tcl
 source $::env(SETTINGS)
+source flow/route_check.tcl
 source flow/top/clocks.tcl
 set_thread_count $thread_count
 
@@ -93,17 +94,6 @@ global_connect
 check_placement -verbose
 
 # Markers and open nets after the ECO
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-set left 0
-if {[file exists $::env(REPORT_DIR)/6_4_eco_drc.rpt]} {
-  set handle [open $::env(REPORT_DIR)/6_4_eco_drc.rpt]
-  set left [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
-}
-puts "eco: $unrouted nets unrouted, $left router markers"
+check_routing eco $::env(REPORT_DIR)/6_4_eco_drc.rpt $::env(OUT_DB)
 
 write_db $::env(OUT_DB)

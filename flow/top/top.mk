@@ -13,7 +13,7 @@ TOP_SDC := $(wildcard constraints/$(TOP_DESIGN)_*.sdc)
 TOP_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/$(TOP_DESIGN).json"))["files"] if not f.startswith("rtl/macros/")))')
 
 top_stage = mkdir -p $(TOP_LOGS) && start=$$(date +%s) && ( $(1) ) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }; \
-  echo "$(2): $$(( $$(date +%s) - start )) s"
+  echo "$(2): $$(( $$(date +%s) - start )) s$$(test -f $@ && echo ", digest $$(md5sum < $@ | cut -c1-12)")"
 
 # Partition views
 # The partition's own views once it has written all of them, else an abstract of the furthest
@@ -90,9 +90,9 @@ $(TOP_BUILD)/6_1_cts.stamp: FORCE
 $(TOP_BUILD)/6_2_global_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/global_route.tcl flow/top/hold.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_3_detail_route.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl flow/route_check.tcl
 $(TOP_BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/route_check.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/final.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.gds.stamp: FORCE

@@ -62,6 +62,7 @@ Open (each miss stands in `signoff/pending` with its figure):
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
+* Release 1.0 does not reach its verdict on every rebuild. A clean `make signoff` of commit `ed31e1a` (the flow of `1c5a831`) from a fresh clone on another machine took 6 h 2 min and ended `4 passed, 3 failed` (`top_signoff own_checks handoff`). The partition passed sign-off (29 checks) with another layout than release 1.0's: setup +12.9 ps at SS against +26.7, hold +6.5 ps, 31,244 placed cells against 31,256, from the same synthesized netlist. The top failed sign-off on one router marker that the ECO stage's re-route had left (`rules/Metal_Spacing/M3`, VSS against a signal net at 958.977, 117.156 um) besides the M4.W.3 `tool:` row, although the first detailed route had ended with none. The own power check could not read the top's idle waveform, which holds a real-valued variable of the bench (`Error: power.tcl, 51 stoll` in `read_vcd`), so `make handoff` stopped too. Flat hold at FF came to 3.0 ps (`sl2_rpt_valid` into `u_slice2/sts_idle_reg`). In that rebuild's hand-off, one top flop is on no scan chain, the clock divider `u_clock_reset.reg_clock_divider_reg`, which the plan keeps off the chains on purpose (section Clocks and modes). On this machine two builds of that flow first part at the clock tree stage of the partition: `optimize_mirroring` gave two stacked delay cells other orientations in two runs of one database, with every reported figure the same, and from there the global and detailed routes differ. Every routing stage and both ECO stages now stop on a router marker or an open net (`flow/route_check.tcl`).
 * The slice-edge inputs of the top are paid for with hold buffers. The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.
 * The top's detailed routing does not repeat exactly: the same flow on the same partition read -41.4, -41.3 and -28.1 ps of setup after detailed routing in three runs (rel_top_route_9, rel_top_route_10 and the release run), the ECO stage then repairs it, and the clock-pin slew at TT came to 38.7 ps in rel_top_route_10 and 57.8 ps (limit 60) in the release run. The partition's flow repeated exactly.
 * The partition's DRC and the top's each run the deck on a sample of windows (49 of 242 and 448 of 2,236), so a rule broken in a few places can pass unseen.

@@ -83,9 +83,15 @@ own-power-placed: $(OWN_CELLS)
 	  $(PYTHON) scripts/own/power_ratios.py --placed --level $$level --out $(OWN)/$$level/power_placed \
 	    --partition $(OWN)/rel_slice/power_placed --models $(OWN_MODELS) || failed=1; done; test -z "$$failed"
 
-own-power-bad: $(OWN_CELLS)
+own-power-bad: own-power-waveform-bad $(OWN_CELLS)
 	@$(call own_bad,$(PYTHON) scripts/own/power_ratios.py --placed --damage --level rel_slice \
 	  --out $(OWN)/bad/power --models $(OWN_MODELS),power_ratios,^FAIL rel_slice report-only)
+
+# A small bench waveform with a real inside the design's scope, read as the power runs read theirs
+.PHONY: own-power-waveform-bad
+own-power-waveform-bad:
+	@$(call own_bad,$(PYTHON) scripts/own/waveform_scope.py --damage --scope rel_slice_tb/dut \
+	  --out $(OWN)/bad/waveform,waveform_scope,^FAIL .*real-valued variable rel_slice_tb.dut.period_ns inside)
 
 # 5. SLVT share and utilization of each level's newest database
 own-vt-utilization:

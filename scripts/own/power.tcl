@@ -48,7 +48,12 @@ if {$::env(SPEF) ne ""} {
   set_wire_estimates
   estimate_parasitics -placement
 }
-read_vcd -scope $::env(SCOPE) $::env(VCD)
+
+# Activity of the design's scope
+if {[catch {read_vcd -scope $::env(SCOPE) $::env(VCD)} message]} {
+  puts "FAIL read_vcd of $::env(VCD): $message"
+  exit 1
+}
 
 # Pins with activity from the waveform, counted as sign-off counts them
 set pins 0

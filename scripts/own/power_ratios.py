@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from waveform_scope import keep_scope
+
 PERIOD_NS = 1.25
 # The specification's limits (Sabahel-REL plan, section Power)
 IDLE_LIMIT = 0.15      # idle standard-cell power over full load
@@ -187,18 +189,37 @@ def simulate(name, test, window, start=0):
 def cell_power(name):
     """Standard-cell power in mW of a window's waveform; partitions inside the top count apart. Its split into
     internal, switching and leakage power goes to cell_split."""
-    text = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", "scripts/own/power.tcl"],
-               out / f"{name}_power.log", args.timeout,
-               env=dict(environment, VCD=f"{out / name}.vcd", SCOPE=f"{bench['top']}/dut", SPEF=spef,
-                        PORTS=str(out / "ports.sdc"), PERIOD_PS=str(round(1000 * PERIOD_NS)), VIEWS=str(out),
-                        UNANNOTATED=str(out / f"{name}_unannotated.txt")))
+    # The design's scope alone reaches read_vcd
+    # read_vcd skips a real-valued change and takes its variable's code for a change of its own: a time
+    # when the code starts with #, a value of another variable when it starts with 0, 1, x, z, u or b. The
+    # benches' reals (period_ns) lie outside the design and are dropped; one inside it fails.
+    waveform, scope = out / f"{name}.vcd", f"{bench['top']}/dut"
+    print(f"{name}: {keep_scope(waveform, out / f'{name}_design.vcd', scope)}")
+    log = out / f"{name}_power.log"
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2",
+                                 "scripts/own/power.tcl"], capture_output=True, text=True, timeout=args.timeout,
+                                env=dict(environment, VCD=str(out / f"{name}_design.vcd"), SCOPE=scope, SPEF=spef,
+                                         PORTS=str(out / "ports.sdc"), PERIOD_PS=str(round(1000 * PERIOD_NS)),
+                                         VIEWS=str(out), UNANNOTATED=str(out / f"{name}_unannotated.txt")))
+    except subprocess.TimeoutExpired:
+        fail(f"{name} waveform {waveform}: openroad timed out after {args.timeout} s")
+    text = result.stdout + result.stderr
+    log.write_text(text)
+    errors = [line.removeprefix("FAIL ") for line in text.splitlines()
+              if line.startswith(("FAIL ", "Error", "[ERROR"))]
+    if result.returncode != 0 or errors:
+        fail(f"{name} waveform {waveform} not read: "
+             f"{errors[0] if errors else f'openroad exited with {result.returncode}'} (see {log})")
     rows = {row[0]: float(row[4]) for row in (line.split() for line in text.splitlines())
             if len(row) >= 5 and row[0] in ("Macro", "Pad", "Total")}
     columns = {row[0]: [float(value) for value in row[1:4]] for row in (line.split() for line in text.splitlines())
                if len(row) >= 5 and row[0] in ("Macro", "Pad", "Total")}
     annotated = re.search(r"^activity: (\d+) of (\d+) pins, (\d+) of them without a transition$", text, re.M)
-    if "Total" not in rows or not annotated:
-        fail(f"no power report for {name} (see {out / name}_power.log)")
+    if not annotated:
+        fail(f"{name} waveform {waveform}: no activity line (see {log})")
+    if "Total" not in rows:
+        fail(f"{name} waveform {waveform}: no power report (see {log})")
     # as sign-off's power: 95% of the pins take their activity from the simulation
     share = int(annotated[1]) / int(annotated[2])
     print(f"{name}: the waveform gives the activity of {annotated[1]} of {annotated[2]} pins ({100 * share:.1f}%), "

@@ -20,11 +20,14 @@ set_load 10 $north_outputs
 set outside [at_mean_arrival clk_core]
 
 # Slice edge
-# The top gives the slice edge 440 ps at its own pins. Its port buffer (about 30 ps
-# at SS), the stub across the south channel (about 10 ps) and up to 20 ps between the
-# top's clock arrival and ours come on top, so 500 ps lie outside the partition.
-set_input_delay {*}$outside -max 500 $slice_inputs
-set_input_delay {*}$outside -min 0 $slice_inputs
+# The top gives the slice edge 440 ps at its own pins. Its port buffer and the stub across
+# the south channel take about 40 ps at SS. The top also derates the trunk from its root to
+# our clock pin, late on its launching register and early on our capture, which costs
+# 0.1 times the pin's insertion, 35 ps at SS at 350 ps. That makes 515 ps; we keep 525.
+# For hold the same derates take about 22 ps at FF (220 ps at the pin), against at least
+# 10 ps of port buffer and stub, so the inputs hold from 15 ps before the mean register.
+set_input_delay {*}$outside -max 525 $slice_inputs
+set_input_delay {*}$outside -min -15 $slice_inputs
 set_output_delay {*}$outside -max 500 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
 

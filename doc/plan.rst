@@ -291,6 +291,8 @@ The ``bank_xbar`` queues run as a horizontal band under the banks, away from the
 
 The partition clock pin feeds the three branch gates, which are placed near the pin, and a tree is built below each gate. The port registers are balanced to their mean clock arrival, since the port budgets count from it. The partition routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6, and the M6 straps are the partition's supply pins.
 
+The deepest branch of the partition's tree has nine cells from the clock pin to a row buffer flop: two buffers, the filter branch gate, three levels of the filter tree, the entry's load gate and two levels below it. The tree builder pads every other branch to about the same depth. Built from RVT cells, those nine stages put the mean register at 411 ps at SS (release 1.0), and every register path near the ports paid the derates on it. All clock cells of the partition, buffers and gates, are therefore SLVT, which makes each stage about a third faster. The budget is 300 ps at SS for the mean register, with no more skew than the 92 ps of release 1.0. That is about 400 SLVT cells in 31,000, well inside the SLVT limit.
+
 Top floorplan
 ~~~~~~~~~~~~~
 
@@ -298,11 +300,40 @@ The top places the eight partitions in a row at ``R0``, slice edges south, with 
 
 The north strip holds the release front end and the AXI4-Lite register file at the centre, with their ports on the north edge, and the BIST controller and power control beside them. The event counters sit with the register file. The broadcast stages sit in the strip at the middle of each half row.
 
-The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. The top's registers are balanced to the partitions' registers, less a lead of 40 ps at SS. The partitions' mean register arrival is the reference of their own port budgets. We take it as the mean arrival at the partition clock pins plus the midpoint of the view's shortest and longest clock path, which matches the partition's own mean within 5 ps at every corner. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup.
+The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. Every cell of the trunk, the taps and the top's own trees is SLVT. The budget for the partitions' clock pins is 420 ps at SS.
 
-The lead comes from the slice-edge inputs. Their budget counts from a top register, and sign-off derates that register's whole clock path late and the partition's capture path early. Because the launch is an input delay on a reference pin, no part of the trunk that both paths share is credited back. At SS the top's registers sit at about 854 ps and the partitions' clock pins at 486 ps, so the two derates cost 43 and 24 ps, and the partition's own derates behind the pin add up to 43 ps more at ``tagr_scope[51]``. The trunk, which every leaf reaches with the same delay, accounts for about three quarters of the top's share, roughly 0.05 x (486 + 486) = 49 ps of setup at SS and 0.05 x (295 + 295) = 30 ps of hold at FF, and each picosecond taken off the trunk returns about 0.1 ps to both. With the partition's views corrected for their derates, the slice inputs of the route_7 layout missed setup by 29.8 ps at SS and hold by 9.0 ps at FF in shift.
+The top's registers are balanced to the partitions' registers, with no lead. The partitions' mean register arrival is the reference of their own port budgets. We take it as the mean arrival at the partition clock pins plus the midpoint of the view's shortest and longest clock path, which matches the partition's own mean within 5 ps at every corner. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup. The delay cells that bring the top's register groups to that point are SLVT too, so that they scale from SS to FF as the trunk and the partitions' trees do.
 
-We tried a shorter trunk first. Segments of 220 um with their M6 at 0.160 um brought the partitions' pins from 526 to 419 ps at SS on a global route, worth about 11 ps of setup. The placement estimate that balances the register groups cannot see the wide wire, so the groups came out up to 94 ps apart at FF and hold repair ran away. A spacing rule on the wide wire also stopped global routing. We kept the old trunk and took the setup from the lead, which moves it from the outputs (over 360 ps of setup left) to the inputs. The lead costs the inputs about 22 ps of hold at FF, which hold repair pays with delay cells. The top therefore holds about 8,100 more ``BUFx2`` than before the lead (16,863 against 8,752), 584 um2 of cell area.
+Clock insertion and the slice edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of both levels costs the slice-edge paths through the derates. Take a slice-edge input. Its budget at the top counts from a top register, whose clock reaches it in P + M, where P is the insertion at the partitions' clock pins and M the partition's mean register behind its pin. The capturing register inside the partition is clocked at about P + M as well. Sign-off derates the launching clock late and the capturing clock early by 5%, and the launch is an input delay on a reference pin, so no part of the trunk that the two share is credited back. The loss is therefore 0.05 x 2 x (P + M). The partition's own sign-off already pays 0.05 x 2 x M against its port budgets, so the top adds 0.1 x P, which the partition's budgets must carry.
+
+.. list-table:: Derate loss at the slice edge
+   :header-rows: 1
+
+   * - Trees
+     - P at SS
+     - M at SS
+     - Whole loss at SS
+     - Top's share, setup at SS
+     - Top's share, hold at FF
+   * - Release 1.0, RVT
+     - 526 ps
+     - 411 ps
+     - 94 ps
+     - 53 ps
+     - 30 ps (P = 295 ps)
+   * - Release 1.1 budgets, SLVT
+     - 420 ps
+     - 300 ps
+     - 72 ps
+     - 42 ps
+     - 22 ps (P = 220 ps)
+
+The partition's slice-edge inputs keep 525 ps outside for setup: the top's 440 ps, about 40 ps of port buffer and stub at SS, and the top's share, 35 ps at the expected P of 350 ps, with 10 ps to spare. For hold they count from 15 ps before the mean register: the port buffer and stub give at least 10 ps at FF, against the top's share of about 22 ps, with a few ps to spare. The partition's own hold repair then places the delay that the top would otherwise add, and it places it where it also sees the setup of the same path. Release 1.0 carried no hold budget and gave the inputs their setup by a 40 ps lead of the top's registers instead, which cost the top about 8,100 delay cells on the inputs at FF.
+
+An earlier trial shortened the trunk with wider wires (segments of 220 um, M6 at 0.160 um), which brought the partitions' pins from 526 to 419 ps at SS on a global route. The placement estimate that balances the top's register groups cannot see the wide wire, so the groups came out up to 94 ps apart at FF, and a spacing rule on the wide wire stopped global routing. The SLVT trunk keeps the trunk's wires as they were, so its balance stays on the wires that the router builds.
 
 The top routes signals on M1 to M7. Over the partitions only M7 is free, so the long horizontal nets run in the north strip. The grid is an M7, M8 and M9 mesh. The M7 straps land on the partitions' M6 straps, and the M8 and M9 straps lie under the bumps. Over the partitions M7 is 1.088 um wide every 2.7 um, because each partition's current enters there and spreads on M7 first. Over the strip it is 0.544 um every 5.4 um, since dense straps there bring via stacks down to the rails that block the top's own logic. VDD and VSS bumps alternate on a 50 um pitch, about 100 bump sites over the die, half for each net. The bump pattern sets the M8 and M9 strap positions so that each bump lands on a strap of its net.
 

@@ -168,8 +168,9 @@ for {set round 0} {$round < 3} {incr round} {
   if {$worst >= $hold_slack_margin - 1} break
 }
 foreach cell $hold_cells { set_dont_use [get_lib_cells $cell] }
+# No mirroring here: on two stacked delay cells it chose differently in two runs of one
+# database, with every reported figure the same.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -49,8 +49,10 @@ proc unchanged {inst} {
 }
 
 # Setup, then hold with the delay cells
+# Hold keeps 12 ps, so that sign-off reads at least 10 ps at FF: flat timing reads hold inside the
+# partition 4 to 6 ps worse than the partition alone.
 set eco_setup_margin 30
-set eco_hold_margin 5
+set eco_hold_margin 12
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 foreach cell $hold_cells { unset_dont_use [get_lib_cells $cell] }

@@ -71,11 +71,14 @@ set setup_slack_margin 0.0
 # clock tree
 # Repair sees both corners; sign-off times one at a time.
 set repair_corners {SS FF}
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# The deepest branch has nine stages, two of them clock gates (filter branch, row buffer
+# gate). In RVT they took the mean register to 411 ps at SS, and the other branches were
+# padded to match. In SLVT every stage is about a third faster.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 # The RTL's ICGx1 gates drove their trees with 190 ps edges and took the slow
 # corner's insertion to 590 ps; the x5 gate is one site wider.
-set clock_gate_cell ICGx5_ASAP7_75t_R
+set clock_gate_cell ICGx5_ASAP7_75t_SL
 set clock_wire_layer M5
 set macro_clock_pins {clk wclk rclk}
 # about 60 ps at TT on the clock pins

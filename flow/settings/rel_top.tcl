@@ -50,10 +50,12 @@ set stage_utilization 0.3
 
 # clock trunk: a buffer at each node of the tree and about every segment between, fixed in
 # the strip's top row; taps from its root and its first split
-set trunk_buffer BUFx12f_ASAP7_75t_R
+# Every clock cell is SLVT. In RVT the trunk brought the partitions' clock pins to 526 ps at SS,
+# and every slice-edge path paid 5% of that twice in derates.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_segment 110
-set tap_buffer BUFx4_ASAP7_75t_R
-set clock_gate_cell ICGx5_ASAP7_75t_R
+set tap_buffer BUFx4_ASAP7_75t_SL
+set clock_gate_cell ICGx5_ASAP7_75t_SL
 set lockup_slot_cell DLLx3_ASAP7_75t_R
 set register_clock_divider u_clock_reset.reg_clock_divider_reg
 
@@ -108,16 +110,13 @@ set setup_slack_margin 20
 # is balanced and setup repaired at the slow corner, hold at both.
 set setup_corner SS
 set hold_corners {SS FF}
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M6
 set clock_slew_ss 80
-# The top's registers lead the partitions' mean register by this much at SS. The slice-edge
-# inputs count their budgets from a top register whose whole clock path is derated against the
-# partition's capture, so they need the setup; the outputs keep over 360 ps, and hold repair
-# pays for the inputs at FF.
-set register_lead 40
-set delay_buffer BUFx4_ASAP7_75t_R
+# The top's registers meet the partitions' mean register. The delay cells that bring them
+# there are SLVT like the trunk, so that both scale alike from SS to FF.
+set delay_buffer BUFx4_ASAP7_75t_SL
 # About one hold buffer a scan hop at the fast corner: 3,400 buffers, the default cap, were
 # not enough at a 10 ps margin.
 set hold_slack_margin 20

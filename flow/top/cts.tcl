@@ -42,11 +42,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance
-# Each register group meets the partitions' port registers, less the lead: the mean arrival
-# at the partitions' clock pins plus the view's latency. Buffers go in at each group's tap; a first round puts
+# Each register group meets the partitions' port registers: the mean arrival at the
+# partitions' clock pins plus the view's latency. Buffers go in at each group's tap; a first round puts
 # in most of the estimate, later ones the rest at the group's measured delay a buffer.
 set groups [clock_groups]
-set target [expr {[mean_arrival [partition_clock_pins]] + [view_latency $setup_corner] - $register_lead}]
+set target [expr {[mean_arrival [partition_clock_pins]] + [view_latency $setup_corner]}]
 set units [dict map {group item} $groups { expr {25.0} }]
 set added [dict map {group item} $groups { expr {0} }]
 set before {}
@@ -101,8 +101,9 @@ for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent $hold_buffer_percent
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_slack_margin - 1} break
 }
+# No mirroring here: on two stacked delay cells it chose differently in two runs of one
+# database, with every reported figure the same.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

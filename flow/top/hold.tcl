@@ -57,7 +57,6 @@ if {$routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_2_congestion_hold.rpt
 } else {
   detailed_placement
-  optimize_mirroring
 }
 check_placement -verbose
 global_connect

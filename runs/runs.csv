@@ -25,3 +25,4 @@ rel_slice_release_1_0,2026-12-26,1c5a831,partition,6_final,26.7,0,6.5,0,0,4691.8
 rel_top_release_1_0,2026-12-26,1c5a831,top,6_final,0.0,0,7.7,0,366,2631.5,86.7,"release run of release 1.0: SIGNOFF OPEN, 28 checks pass; open only DRC M4.W.3 (366 markers; tool row with own check); setup 0.0 ps is the lockup latches' borrowing and +16.5 ps at the slice inputs; hold +9.2 ps at the slice inputs; flat hold 5.1 ps at FF; clock-pin slew 57.8 ps at TT; 25848 placed cells; figures recorded in runs/signoff.csv"
 rel_slice_budget_1,2026-12-26,389a830,partition,6_final,38.3,0,7.2,0,0,4745.7,54.6,"trial on branch budget beside the release run: slice-edge inputs keep 60 ps more (input delay 560); SIGNOFF PASS (29 checks); tagr_scope slack against the old budget 29.6 -> 304.8 ps; 4359 HB hold cells against 3834"
 rel_top_budget_1,2026-12-26,389a830,top,6_final,0.0,0,6.4,0,366,2443.3,86.6,"trial on branch budget, no register lead, on rel_slice_budget_1: sign-off timing passes in every mode and corner; FAIL on record only (figures moved, nothing recorded) and DRC M4.W.3 (tool row); 6791 hold buffers inserted against 9542; 23070 placed cells; slice inputs +18.8 ps setup (rpt_valid) and +6.4 ps hold"
+rel_slice_clock_1,2026-12-26,04a0a55,partition,6_final,13.7,0,9.7,0,0,4629.5,54.1,"make signoff from the commit (not a release run): SLVT clock cells, slice-edge inputs 525/-15 ps; SIGNOFF PASS (29 checks); insertion 276.2 ps and skew 77.5 ps at SS (1.0: 411, 92); 30680 placed cells; 3276 HB hold cells; clock-pin slew 52.3 ps at TT; 0 router markers after detailed route and ECO"

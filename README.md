@@ -6,7 +6,7 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 The top as routed in the release run rel_top_release_1_0 (1,718 x 129 um, the eight partitions below the strip of the top's own logic), drawn by `make top-image-routed`.
 
-**Status: released as 1.0, not signed off.** The figures in this README come from the release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
+**Status: released as 1.0, not signed off; release 1.1 in work.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels and has no register lead (section Release 1.1 in work, with the figures of its first build from commit `04a0a55`). Release 1.1's release run has not been made. Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
 
 * `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner (its lock check, which had nothing to compare inside the run, passed when run on its own afterwards).
 * `rel_top` (run rel_top_release_1_0, on the eight partitions of the same run) ends in **SIGNOFF OPEN**, with 28 checks passing. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row in `signoff/pending`, and the own check `make own-nested-macro-pins` stands in for it. Only SIGNOFF PASS is signed off, so the block as a whole is not.
@@ -74,6 +74,31 @@ Known weaknesses, found by the benches, the probes or by reasoning:
 * The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router. The top's ECO does the same, after routing only the changed nets stopped twice at a pin without an access point, and it needs its parasitics from a session of their own.
 * The top's own Liberty view (`make handoff`) has no arcs on the `clk_reg` ports, since `write_timing_model` writes arcs only to clocks defined on ports, and gives the slow corner's falling clock insertion as twice the rising one. Those ports are timed from the netlist and parasitics.
 * The tester must change `scan_en` only while `clk` is low (interface specification, Clocks and resets); a fall while `clk` is high cuts the last shift pulse of `clk_reg` short.
+
+## Release 1.1 in work
+
+Release 1.1 shortens both clock trees, moves the cost of the slice edge's derates into the partition's port budgets and removes the 40 ps lead of the top's registers (plan, sections Partition floorplan, Top floorplan and Clock insertion and the slice edge). Every clock cell of both levels is now SLVT, the partition's slice-edge inputs keep 525 ps outside for setup and hold from 15 ps before its mean register, and the tree stages no longer mirror cells, which did not repeat. Every routing stage and both ECO stages now stop on a router marker or an open net, and the own power check reads only the design's scope of each waveform (`runs/rebuild_1_0.rst`).
+
+The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1 (`make signoff` from commit `04a0a55` on this machine, not a release run), gave the figures below; `runs/clock_1_1.rst` records it.
+
+| Figure | Target of this release | Release 1.0 | rel_slice_clock_1 / rel_top_clock_1 |
+|---|---|---|---|
+| Partition insertion and skew at SS (sign-off) | about 300 ps or less, skew at most 92 ps | 411 ps, 92 ps | 276.2 ps, 77.5 ps |
+| Partition hold at FF (sign-off) | at least 10 ps | +6.5 ps | +9.7 ps (missed, see below) |
+| Partition setup at SS (sign-off) | at least 0 | +26.7 ps | +13.7 ps |
+| Partitions' clock pins at SS (top, extracted) | about 420 ps or less | 526 ps | 328.8 ps |
+| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead |
+| Top's placed cells and cell area | about 19,000 or fewer, about 2,150 um2 or less | 25,848, 2,631.5 um2 | 17,590, 2,023.6 um2 |
+| Top's `BUFx2` cells, hold buffers put in by the flow | | 16,357, 9,542 | 8,681, 1,288 |
+| Cell area of the block (eight partitions and the top) | at least 400 um2 less than 1.0 | 40,166 um2 | 39,060 um2 (-1,106) |
+| Top setup and hold (sign-off, every mode and corner) | at least 0 | 0.0 ps (latch borrowing), +7.7 ps | +9.6 ps, +13.0 ps |
+| Top insertion and skew at SS (sign-off) | | 871 ps, 440 ps | 635 ps, 287 ps |
+| Top clock-pin slew at TT | at most 50 ps | 57.8 ps | 42.5 ps |
+| Top's full-load power (sign-off `power_mw`) | lower than 1.0 | 388.9 mW | 394.7 mW (missed, see below) |
+| Router markers after each detailed route and ECO | none | not checked | none at either level |
+| Sign-off verdict | partition PASS, top OPEN on the M4.W.3 `tool:` row alone | PASS, OPEN | PASS; FAIL on `record` alone besides the M4.W.3 row |
+
+The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers.
 
 ## Release 1.0
 

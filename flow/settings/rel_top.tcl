@@ -88,6 +88,7 @@ set m9_width 4.0
 set m9_pair_spacing 8.0
 # M6 to M7 and M8 to M9 cuts at the deck's spacing, in the stacks from the rails too
 set m6_m7_cut_pitch 0.078
+set rail_stack_columns 2
 set m8_m9_cut_pitch 0.114
 
 # placement

@@ -41,7 +41,10 @@ set m9_offset [expr {$first_x - $m9_pair_spacing / 2 - $m9_width / 2 - $core_lef
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -offset $m9_offset \
   -spacing [expr {$m9_pair_spacing - $m9_width}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
+# Two cuts a stack: with the strap's full seven, each stack's pads on M3 to M6 ran 0.5 um across
+# 14 vertical M3 tracks at every rail under the strap, and a router marker stood between such a
+# pad and an M3 wire reaching a pin below it (runs/rebuild_1_0.rst).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

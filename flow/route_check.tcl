@@ -7,15 +7,19 @@ proc check_routing {stage drc_report out_db} {
     if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
   }
-  # the router's own count after its last pass, and its report for the list
-  set markers [detailed_route_num_drvs]
+  # the router's own count after its last pass in this session, and its report for the list
+  if {[catch {detailed_route_num_drvs} markers]} { set markers "" }
+  if {$markers eq "" && ![file exists $drc_report]} {
+    puts "$stage: FAIL, neither a router count nor the report $drc_report"
+    exit 1
+  }
   set text ""
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
     set text [read $handle]
     close $handle
   }
-  set markers [expr {max($markers, [regexp -all -line {^\s*violation type} $text])}]
+  set markers [expr {max($markers eq "" ? 0 : $markers, [regexp -all -line {^\s*violation type} $text])}]
   puts "$stage: [llength $unrouted] nets unrouted, $markers router markers"
   if {[llength $unrouted] == 0 && $markers == 0} return
   foreach name [lrange $unrouted 0 19] { puts "$stage: unrouted $name" }

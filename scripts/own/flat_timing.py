@@ -102,6 +102,8 @@ for corner in CORNERS:
                                                  result.stdout, re.M | re.S):
             if clock == "clk_core":
                 print(f"clock {mode} {corner}: {clock} insertion {low} to {high} ps, skew {skew} ps, rising edges, flat")
+        for line in re.findall(r"^edge .*$", result.stdout, re.M):
+            print(line)
         setup, hold = float(found[1]), float(found[2])
         verdict = "PASS" if setup >= 0 and hold >= 0 else "FAIL"
         failures += verdict == "FAIL"

@@ -28,5 +28,24 @@ puts [format "slack %s %s: setup %.1f ps, hold %.1f ps" $::env(MODE) $::env(CORN
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 
+# Slice-edge ports alone, worst path each way
+proc edge_worst {side args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} { return "no path" }
+  return [format "%.1f ps (%s to %s)" {*}$worst]
+}
+set edge_inputs [get_ports -filter "direction == input" sl*]
+set edge_outputs [get_ports -filter "direction == output" sl*]
+puts "edge $::env(MODE) $::env(CORNER): inputs setup [edge_worst max -from $edge_inputs]"
+puts "edge $::env(MODE) $::env(CORNER): inputs hold [edge_worst min -from $edge_inputs]"
+puts "edge $::env(MODE) $::env(CORNER): outputs setup [edge_worst max -to $edge_outputs]"
+puts "edge $::env(MODE) $::env(CORNER): outputs hold [edge_worst min -to $edge_outputs]"
+
 # Insertion delay and skew over every sink of both levels, macros and lockup latches included
 report_clock_latency -digits 1

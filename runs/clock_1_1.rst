@@ -158,6 +158,30 @@ Hold repair put 1,288 buffers into the top over the tree and global route stages
      - 0, 1 in the rebuild on another machine
      - 0, 0
 
+Flat timing
+-----------
+
+``make own-flat-timing`` on both levels' sign-off netlists and parasitics passed in every mode at both corners::
+
+    PASS func SS: setup WNS 3.4 ps, hold WNS 43.1 ps
+    PASS capture SS: setup WNS 4.1 ps, hold WNS 43.1 ps
+    PASS func FF: setup WNS 204.1 ps, hold WNS 10.4 ps
+    PASS shift FF: setup WNS 4605.8 ps, hold WNS 10.4 ps
+    PASS capture FF: setup WNS 139.7 ps, hold WNS 10.4 ps
+    PASS bist FF: setup WNS 204.1 ps, hold WNS 10.4 ps
+    clock func SS: clk_core insertion 288.7 to 701.0 ps, skew 412.3 ps, rising edges, flat
+
+The worst setup runs from ``u_slice1/u_walker.g_entry[3].mask[10]_reg`` into a lockup latch of the top's scan chain in func mode, which borrows, as in release 1.0. The worst hold at FF lies inside ``u_slice0`` (``g_bank[3].u_bank_ctrl.op_counter[2]_reg`` into a row buffer flop), 10.4 ps against 5.1 in release 1.0. At the slice-edge ports alone, a session of the same script read (these lines are part of the script since commit ``44c43b3``)::
+
+    edge func SS: inputs setup 28.9 ps (sl0_tagr_scope[111] to u_slice0/u_walker.g_entry[3].mask[54]_reg/D)
+    edge func SS: outputs setup 320.2 ps (u_slice4/wb_valid_reg/QN to sl4_wb_valid)
+    edge func FF: inputs hold 11.4 ps (sl4_tagr_dirty[59] to u_slice4/u_walker.g_entry[2].mask[59]_reg/D)
+    edge func FF: outputs hold 37.0 ps (u_slice0/wb_data[207]_reg/QN to sl0_wb_data[207])
+
+The inputs keep +28.9 ps of setup at SS, against +16.5 ps with the lead in release 1.0.
+
+The routed top is drawn in ``rel_top_clock_1_routed.png`` (``flow/top/image.tcl`` on the final database).
+
 Power
 -----
 

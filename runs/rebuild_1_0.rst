@@ -70,7 +70,7 @@ The marker is a spacing error on M3 between VSS and a signal net at (958.977, 11
 
 The point lies 7 nm below the M3 pad of the stacked via that joins that VSS rail to the VSS M7 strap above it. The grid puts such a stack at every rail under every M7 strap of the north strip, with the strap's full width of seven cuts on every via layer. Each pad on M3 is therefore a bar 0.508 um wide and 0.034 um high across the vertical M3 tracks, which are 0.036 um apart: 14 tracks blocked at every rail, and between two bars of one strap only 0.5 um of track. A cell under the strap (here ``_09386_``, a NAND2 at 958.770 .. 959.094, right under the stack) reaches its pins on M3 only through those short gaps, so an M3 wire there ends within a few nm of a bar. The router met those ends in its first detailed route, and in the ECO's full re-route it left one.
 
-Fix (commit on branch ``pdnfix``, to be merged after this build): the stacks from the rails to M7 take two cuts (``add_pdn_connect -max_columns 2``), so each M3 to M6 pad is 0.118 um wide and leaves 10 of the 14 tracks free. The current of the rails is the top's own cells' alone, since the partitions take theirs from M7 through the partition grid, which keeps its cuts. A trial build of the top with that grid, on six threads and so on a placement of its own, started detailed routing with 2,313 markers and reached none in its fifth pass (225 after the second); the build with seven cuts started with 3,094 and reached none in its eighth (906 after the second). In the ECO stage's full re-route the trial went from 2,244 to none in five passes, the build with seven cuts from 3,080 to none in seven. Every one of these routes ended with no marker. A rebuild can still meet a marker by chance, so every detailed route and both ECO stages now fail on any marker or open net, write the layout as ``*_failed.odb`` for diagnosis and stop ``make signoff`` before sign-off reads it (``flow/route_check.tcl``).
+Fix (commit ``bbe899c``, after this build): the stacks from the rails to M7 take two cuts (``add_pdn_connect -max_columns 2``), so each M3 to M6 pad is 0.118 um wide and leaves 10 of the 14 tracks free. The current of the rails is the top's own cells' alone, since the partitions take theirs from M7 through the partition grid, which keeps its cuts. A trial build of the top with that grid, on six threads and so on a placement of its own, started detailed routing with 2,313 markers and reached none in its fifth pass (225 after the second); the build with seven cuts started with 3,094 and reached none in its eighth (906 after the second). In the ECO stage's full re-route the trial went from 2,244 to none in five passes, the build with seven cuts from 3,080 to none in seven. Every one of these routes ended with no marker. A rebuild can still meet a marker by chance, so every detailed route and both ECO stages now fail on any marker or open net, write the layout as ``*_failed.odb`` for diagnosis and stop ``make signoff`` before sign-off reads it (``flow/route_check.tcl``).
 
 The power script's waveform
 ---------------------------
@@ -89,7 +89,7 @@ The divider off the chains
 
 The rebuild's chain report lists one top flop on no chain, ``u_clock_reset.reg_clock_divider_reg``. That is meant: the divider is kept off the scan chains and held at 0 while ``scan_en`` is high, so that the register clock's multiplexer switches between two low inputs (plan, section Clocks and modes).
 
-The check was seen to fail on a damaged input: a copy of the routed partition with the wires of ``wb_ready`` removed ended with::
+The check (as of commit ``1007d16``) was seen to fail on a damaged input: a copy of the routed partition with the wires of ``wb_ready`` removed ended with::
 
     route: 1 nets unrouted, 0 router markers
     route: unrouted wb_ready

@@ -26,3 +26,5 @@ rel_top_release_1_0,2026-12-26,1c5a831,top,6_final,0.0,0,7.7,0,366,2631.5,86.7,"
 rel_slice_budget_1,2026-12-26,389a830,partition,6_final,38.3,0,7.2,0,0,4745.7,54.6,"trial on branch budget beside the release run: slice-edge inputs keep 60 ps more (input delay 560); SIGNOFF PASS (29 checks); tagr_scope slack against the old budget 29.6 -> 304.8 ps; 4359 HB hold cells against 3834"
 rel_top_budget_1,2026-12-26,389a830,top,6_final,0.0,0,6.4,0,366,2443.3,86.6,"trial on branch budget, no register lead, on rel_slice_budget_1: sign-off timing passes in every mode and corner; FAIL on record only (figures moved, nothing recorded) and DRC M4.W.3 (tool row); 6791 hold buffers inserted against 9542; 23070 placed cells; slice inputs +18.8 ps setup (rpt_valid) and +6.4 ps hold"
 rel_slice_clock_1,2026-12-26,04a0a55,partition,6_final,13.7,0,9.7,0,0,4629.5,54.1,"make signoff from the commit (not a release run): SLVT clock cells, slice-edge inputs 525/-15 ps; SIGNOFF PASS (29 checks); insertion 276.2 ps and skew 77.5 ps at SS (1.0: 411, 92); 30680 placed cells; 3276 HB hold cells; clock-pin slew 52.3 ps at TT; 0 router markers after detailed route and ECO"
+rel_top_clock_1,2026-12-26,04a0a55,top,6_final,9.6,0,13.0,0,374,2023.6,86.4,"make signoff from the commit (not a release run) on rel_slice_clock_1: SLVT trunk and trees, no register lead; SIGNOFF FAIL on record alone (cell area 2023.6 against the recorded 2631.5) besides the M4.W.3 tool row (374 markers); partitions' clock pins 328.8 ps at SS; insertion 635 ps, skew 287 ps; 17590 placed cells; 1288 hold buffers; clock-pin slew 42.5 ps at TT; flat hold 10.4 ps at FF; power 394.7 mW; 0 router markers after detailed route and ECO"
+rel_top_pdn_trial,2026-12-26,86443b7,top,6_4_eco,11.3,0,62.1,0,,,,"trial of two cuts a rail stack on six threads, on rel_slice_clock_1's views, to the ECO stage: detailed route 2313 markers in the first pass and none in the fifth (3094 and the eighth in rel_top_clock_1); ECO re-route 2244 to none in five passes; no sign-off"

@@ -47,7 +47,7 @@ Closed:
 * The specification (`doc/interface.rst`), the plan with its budgets (`doc/plan.rst`), the design review table with the cases of both reviews (`doc/design_review.rst`), the Murphi models of the release protocol and the bank pipeline, the latter also in the variant that the RTL implements, where a missed probe installs its row (`doc/model_check.rst`, `make model`, 2,735,184 states in about 50 s), and the integration notes (`doc/integration.rst`).
 * Full RTL of both levels at full size (104 macros), the Python reference model, and both benches passing every run on the RTL and on the netlists, with the throughput figures above. Both levels meet their mutant and coverage bars, and coverage runs in CI.
 * RTL freeze at commit `3d6b427` (Sabahel-REL plan, RTL freeze), with the slice-edge pin order of `flow/rel_slice.pins`. The outlines meet the specification's goals on `die_area_um2` (22,721 um2 against 22,800 for `rel_slice`, 220,750 um2 against 221,000 for `rel_top`).
-* `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS in the release run. Its final DEF is byte for byte that of the earlier stage-by-stage run rel_slice_eco_2, and its figures are the same, so the partition's flow repeats exactly.
+* `rel_slice` from RTL to GDS on its designed floorplan, rebuilt from the frozen RTL by `make gds`, timing ECO included, with SIGNOFF PASS in the release run. Its final DEF is byte for byte that of the earlier stage-by-stage run rel_slice_eco_2, and its figures are the same. A rebuild on another machine gave another layout, which also passed (see Known weaknesses).
 * The partition's timing views carry its on-chip variation. `flow/views.tcl` measures each input's setup and hold slack without and with the partition's derates, and `flow/view_derates.py` adds the difference to the view's values (43.4 ps of setup and 35.5 ps of hold at `tagr_scope[51]` at SS). `make own-view-derates` checks that the values follow the derates.
 * `rel_top` from RTL to GDS: the eight partitions as hardened blocks, the balanced trunk to their clock pins with the top's registers leading the partitions by 40 ps, the M7 to M9 mesh fed from bumps, top scan chains behind lockup latches, routing on M1 to M7, and a scripted ECO stage on the routed database (`make top-eco`). The release run ends in SIGNOFF OPEN, with timing in every mode and corner, the drop, slew, clocks, routing, LVS, gate-level simulation and power passing.
 * Flat timing of both levels' netlists and sign-off parasitics (`make own-flat-timing`) passes at SS and FF in func, shift, capture and bist in the release run (setup 0.0 ps at SS, which is the lockup latches' borrowing; hold 21.0 ps at SS and 5.1 ps at FF in every mode, at `sl2_rpt_sync`).
@@ -58,13 +58,15 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
+* Release 1.1's release run, one `make signoff RECORD=1` from a fresh clone with `build/` empty, has not been made. The flow at the head of main has been built once (section Release 1.1 in work), and the grid change of commit `bbe899c` has been built to the top's ECO stage in a trial but not through sign-off.
+* Two targets of release 1.1 were missed in its first build: the partition's own hold at FF (+9.7 ps against 10 ps) and the top's full-load power and power ratios, which rose with the SLVT clock cells (section Release 1.1 in work).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
 * Release 1.0 does not reach its verdict on every rebuild. A clean `make signoff` of commit `ed31e1a` (the flow of `1c5a831`) from a fresh clone on another machine took 6 h 2 min and ended `4 passed, 3 failed` (`top_signoff own_checks handoff`). The partition passed sign-off (29 checks) with another layout than release 1.0's: setup +12.9 ps at SS against +26.7, hold +6.5 ps, 31,244 placed cells against 31,256, from the same synthesized netlist. The top failed sign-off on one router marker that the ECO stage's re-route had left (`rules/Metal_Spacing/M3`, VSS against a signal net at 958.977, 117.156 um) besides the M4.W.3 `tool:` row, although the first detailed route had ended with none. The own power check could not read the top's idle waveform, which holds a real-valued variable of the bench (`Error: power.tcl, 51 stoll` in `read_vcd`), so `make handoff` stopped too. Flat hold at FF came to 3.0 ps (`sl2_rpt_valid` into `u_slice2/sts_idle_reg`). In that rebuild's hand-off, one top flop is on no scan chain, the clock divider `u_clock_reset.reg_clock_divider_reg`, which the plan keeps off the chains on purpose (section Clocks and modes). On this machine two builds of that flow first part at the clock tree stage of the partition: `optimize_mirroring` gave two stacked delay cells other orientations in two runs of one database, with every reported figure the same, and from there the global and detailed routes differ. Every routing stage and both ECO stages now stop on a router marker or an open net (`flow/route_check.tcl`).
-* The slice-edge inputs of the top are paid for with hold buffers. The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.
-* The top's detailed routing does not repeat exactly: the same flow on the same partition read -41.4, -41.3 and -28.1 ps of setup after detailed routing in three runs (rel_top_route_9, rel_top_route_10 and the release run), the ECO stage then repairs it, and the clock-pin slew at TT came to 38.7 ps in rel_top_route_10 and 57.8 ps (limit 60) in the release run. The partition's flow repeated exactly.
+* In release 1.0 the slice-edge inputs of the top are paid for with hold buffers (the flow at the head of main has no lead). The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.
+* Release 1.0's flow does not repeat exactly: the same flow on the same partition read -41.4, -41.3 and -28.1 ps of setup after the top's detailed routing in three runs (rel_top_route_9, rel_top_route_10 and the release run), and the clock-pin slew at TT came to 38.7 and 57.8 ps (limit 60). The first stage that parts is the clock tree stage, whose `optimize_mirroring` flipped two stacked delay cells in one run of a database and not in another (`runs/rebuild_1_0.rst`). The flow at the head of main leaves mirroring out of the tree stages; its tree stage and its partition's detailed routing each gave the same database twice on this machine, and each stage's digest stands in the make log. The ECO stages and the whole top were not run twice.
 * The partition's DRC and the top's each run the deck on a sample of windows (49 of 242 and 448 of 2,236), so a rule broken in a few places can pass unseen.
 * One mutant of `rel_slice` survives sign-off's bench on the default draw, and one more is equivalent (sign-off mutants run on the bench of commit `2c14c64`, 28 of 30 and 20 of 20, where commit `4ae3f6a` left five). The survivor keeps the filter clock branch running. No port can show that under any input, but the own check `make own-clock-stops` catches it on the RTL and on the netlists. The equivalent one (`zero_now`) rewrites the already zero row of the last sweep, which a one-off SymbiYosys proof of the bank confirms (design review, section Surviving mutants). The draws of `--seed 2` and `--seed 3` leave one other survivor each.
 * The 7-cycle visibility bound (design review R12) is asserted in the slice bench at its worst case, built explicitly in the saturation run (filter branch stopped, both banks of the key missing with a dirty row to replace): the drop at zero must reach `sts_exact` within 8 cycles, one for the output register. It measures 7 on the RTL and on both netlists. `sts_exact` is the only port where that timing shows, so the bound is checked through it.
@@ -79,7 +81,7 @@ Known weaknesses, found by the benches, the probes or by reasoning:
 
 Release 1.1 shortens both clock trees, moves the cost of the slice edge's derates into the partition's port budgets and removes the 40 ps lead of the top's registers (plan, sections Partition floorplan, Top floorplan and Clock insertion and the slice edge). Every clock cell of both levels is now SLVT, the partition's slice-edge inputs keep 525 ps outside for setup and hold from 15 ps before its mean register, and the tree stages no longer mirror cells, which did not repeat. Every routing stage and both ECO stages now stop on a router marker or an open net, and the own power check reads only the design's scope of each waveform (`runs/rebuild_1_0.rst`).
 
-The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1 (`make signoff` from commit `04a0a55` on this machine, not a release run), gave the figures below; `runs/clock_1_1.rst` records it.
+The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave the figures below; `runs/clock_1_1.rst` records it. It ran `make signoff` from commit `04a0a55` on this machine through the top's sign-off. The own checks then ran as separate `make` commands, some beside the top's sign-off, and `make handoff` built its 65 files. This was not a release run. Every own check passed: scan shift through the eight chains of both levels, the four-state reset, the clock edges, the power ratios, the Vt share (15.5% and 5.5% SLVT) and utilization, flat timing in every mode at SS and FF, the total drop (2.36% VDD, 2.27% VSS), all 374 M4.W.3 markers on the partitions' macro pins, memory BIST on the final netlists, the clock branches stopping and the views' derates. Commits `bbe899c` (the top's rail stacks), `1007d16` and `44c43b3` came after this build.
 
 | Figure | Target of this release | Release 1.0 | rel_slice_clock_1 / rel_top_clock_1 |
 |---|---|---|---|
@@ -94,11 +96,15 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1 (`make 
 | Top setup and hold (sign-off, every mode and corner) | at least 0 | 0.0 ps (latch borrowing), +7.7 ps | +9.6 ps, +13.0 ps |
 | Top insertion and skew at SS (sign-off) | | 871 ps, 440 ps | 635 ps, 287 ps |
 | Top clock-pin slew at TT | at most 50 ps | 57.8 ps | 42.5 ps |
+| Flat hold at FF, every mode (own flat timing) | at least 10 ps | +5.1 ps | +10.4 ps (inside `u_slice0`); +11.4 ps at the slice-edge inputs |
+| Flat setup at SS at the slice-edge ports (own flat timing) | at least 10 ps | +16.5 ps at the inputs | +28.9 ps at the inputs, +320.2 ps at the outputs; +3.4 ps overall at a lockup latch, which borrows |
+| Flat sink spread at SS, every sink of both levels | | 440.2 to 1,079.2 ps | 288.7 to 701.0 ps |
+| Idle and report-only power ratios, partition / top (own power check) | no worse than 1.0 | 6.3% / 10.1%, 37.1% / 37.7% | 7.2% / 11.2%, 38.6% / 39.6% (worse, see below) |
 | Top's full-load power (sign-off `power_mw`) | lower than 1.0 | 388.9 mW | 394.7 mW (missed, see below) |
 | Router markers after each detailed route and ECO | none | not checked | none at either level |
 | Sign-off verdict | partition PASS, top OPEN on the M4.W.3 `tool:` row alone | PASS, OPEN | PASS; FAIL on `record` alone besides the M4.W.3 row |
 
-The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers.
+The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. The next attempt keeps SLVT on the upper levels of both trees, where the delay adds up, and puts RVT or LVT on the leaf buffers, where most of the clock power is.
 
 ## Release 1.0
 

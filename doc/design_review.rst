@@ -133,6 +133,51 @@ Later cases
      - No change of the design. The interface specification states when each branch stops. For the walk branch, a ``secd_`` answer sent ``cfg_idle_hold`` cycles after ``cmd_done`` is ignored, which a branch still running would write back. The filter branch has no such trace.
      - ``rel_slice_tb`` disable (walk branch). The filter branch leaves no trace at the ports, so the own check ``make own-clock-stops`` watches both branches' gated clocks on the RTL and on both netlists.
 
+Review of the shorter clock trees
+---------------------------------
+
+The clocking change of release 1.1 (SLVT clock cells, the slice-edge budgets of 525 ps and -15 ps, no lead) was reviewed in the same way, from the requirements and the plan, with the figures of its first build (rel_slice_clock_1, rel_top_clock_1). Where a fix is named, the plan carries it for the next build, and none of them was built yet. The last column names what shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The hold budget took the partitions' clock pins at 220 ps at FF for 420 ps at SS, the RVT ratio. The SLVT trunk measures 238 ps at FF for 329 ps at SS (0.72), so at the 420 ps budget the pins sit near 304 ps at FF and the top's share is 30 ps, against 15 ps of budget and about 10 ps of stub and buffer. At the measured pins it leaves under 1 ps.
+     - high
+     - The plan gives the pins a budget at FF as well (250 ps), and the hold budget is derived from it. The first build is inside it (238 ps).
+     - Own flat timing, slice-edge input hold at FF (+11.4 ps in the first build)
+   * - C2
+     - The split of the derate loss assumes the partition's own timing pays 0.05 x 2 x M. If the partition's view correction carries the derate of its reference clock, the launch side's M is paid twice at the top, and the top's share is 0.1 x P + 0.05 x M: about 14 ps more at SS and 10 ps more at FF at the measured figures.
+     - high
+     - Open. The first build's flat timing, which does not depend on the split, has +28.9 ps of setup at SS and +11.4 ps of hold at FF at the slice-edge inputs. The next build checks the split by timing ``tagr_scope[51]`` in the view against the flat path.
+     - Own flat timing, slice-edge ports
+   * - C3
+     - The slice-edge outputs kept 500 ps outside, which leaves 18 ps for the top's share of 33 ps (measured) to 42 ps (at budget).
+     - medium
+     - The outputs' budget is derived like the inputs' (540 ps). The first build has +320 ps of setup at the outputs in flat timing, because outputs come straight from registers.
+     - Own flat timing, slice-edge outputs
+   * - C4
+     - Without the lead, hold at the slice-edge outputs needs about 14 ps (measured) to 21 ps (at budget) of the partition's own margin, and the outputs have a minimum budget of 0.
+     - medium
+     - A minimum output budget derived like the inputs'. The first build has +37.0 ps of hold at the outputs at FF.
+     - Own flat timing, slice-edge outputs
+   * - C5
+     - The top's register groups sit at 591 ps at SS, against 329 + 276 = 605 ps for the partitions' mean register: a lead of 14 ps remains, because the view's midpoint latency (257 ps) now falls 19 ps short of the partition's own mean.
+     - medium
+     - The balance target takes the partition's mean register from its sign-off run, not the view's midpoint.
+     - The top's tree stage report against the partition's sign-off latency
+   * - C6
+     - The north ports' 600 ps is 500 ps of top wire and a register, with nothing for the derates, which the lead used to cover on the inputs.
+     - medium
+     - Open, to be derived like the slice edge. The first build passes flat timing in every mode.
+     - Own flat timing
+
 Bench assertions
 ----------------
 

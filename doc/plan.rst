@@ -220,7 +220,7 @@ A partition has three clock branches, each behind a root clock gate.
 
 Inside the branches, wide registers are also clock-gated on load. A row buffer entry, a tag entry, the ``secd_`` register and the ``wb_`` output stage clock only in the cycles in which they load. At the top the event counters and the broadcast stages are gated in the same way.
 
-The branch enables come from registered idle counters, except for the wake term from ``rpt_valid``, which reaches the filter gate in the same cycle. That path is the latest gate enable in the partition. It has the core period less the 500 ps slice-edge input budget (see Timing), the setup uncertainty and the branch's insertion delay, about 550 ps, so the filter gate is placed between the clock pin and the ``rpt_`` pins.
+The branch enables come from registered idle counters, except for the wake term from ``rpt_valid``, which reaches the filter gate in the same cycle. That path is the latest gate enable in the partition. It has the core period less the 525 ps slice-edge input budget (see Timing), the setup uncertainty and the 220 ps by which the gate's clock comes before the mean register, about 470 ps, so the filter gate is placed between the clock pin and the ``rpt_`` pins.
 
 A core reset forces the gates open, at the top and in the partition, so that a stopped partition or branch sees the clock edges of a synchronous reset. ``test_mode`` makes all gates transparent.
 
@@ -291,7 +291,7 @@ The ``bank_xbar`` queues run as a horizontal band under the banks, away from the
 
 The partition clock pin feeds the three branch gates, which are placed near the pin, and a tree is built below each gate. The port registers are balanced to their mean clock arrival, since the port budgets count from it. The partition routes on M1 to M6. Its grid has rails on M1 and M2 and straps on M5 and M6, and the M6 straps are the partition's supply pins.
 
-The deepest branch of the partition's tree has nine cells from the clock pin to a row buffer flop: two buffers, the filter branch gate, three levels of the filter tree, the entry's load gate and two levels below it. The tree builder pads every other branch to about the same depth. Built from RVT cells, those nine stages put the mean register at 411 ps at SS (release 1.0), and every register path near the ports paid the derates on it. All clock cells of the partition, buffers and gates, are therefore SLVT, which makes each stage about a third faster. The budget is 300 ps at SS for the mean register, with no more skew than the 92 ps of release 1.0. That is about 400 SLVT cells in 31,000, well inside the SLVT limit.
+The deepest branch of the partition's tree has nine cells from the clock pin to a row buffer flop: two buffers, the filter branch gate, three levels of the filter tree, the entry's load gate and two levels below it. The tree builder pads every other branch to about the same depth. Built from RVT cells, those nine stages put the mean register at 411 ps at SS (release 1.0), and every register path near the ports paid the derates on it. All clock cells of the partition, buffers and gates, are therefore SLVT, which makes each stage about a third faster. The budget is 300 ps at SS for the mean register, with no more skew than the 92 ps of release 1.0. That is about 760 SLVT cells in 31,000, well inside the SLVT limit. The RTL's clock gate wrappers hold ICGx1 cells, and the flow swaps them for the SLVT ICGx5 when it builds the tree.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -300,7 +300,7 @@ The top places the eight partitions in a row at ``R0``, slice edges south, with 
 
 The north strip holds the release front end and the AXI4-Lite register file at the centre, with their ports on the north edge, and the BIST controller and power control beside them. The event counters sit with the register file. The broadcast stages sit in the strip at the middle of each half row.
 
-The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. Every cell of the trunk, the taps and the top's own trees is SLVT. The budget for the partitions' clock pins is 420 ps at SS.
+The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. Every cell of the trunk, the taps and the top's own trees is SLVT. The budget for the partitions' clock pins is 420 ps at SS and 250 ps at FF.
 
 The top's registers are balanced to the partitions' registers, with no lead. The partitions' mean register arrival is the reference of their own port budgets. We take it as the mean arrival at the partition clock pins plus the midpoint of the view's shortest and longest clock path, which matches the partition's own mean within 5 ps at every corner. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup. The delay cells that bring the top's register groups to that point are SLVT too, so that they scale from SS to FF as the trunk and the partitions' trees do.
 
@@ -329,9 +329,15 @@ The insertion delay of both levels costs the slice-edge paths through the derate
      - 300 ps
      - 72 ps
      - 42 ps
-     - 22 ps (P = 220 ps)
+     - 25 ps (P = 250 ps)
+   * - First build of 1.1 (rel_top_clock_1)
+     - 329 ps
+     - 276 ps
+     - 61 ps
+     - 33 ps
+     - 24 ps (P = 238 ps)
 
-The partition's slice-edge inputs keep 525 ps outside for setup: the top's 440 ps, about 40 ps of port buffer and stub at SS, and the top's share, 35 ps at the expected P of 350 ps, with 10 ps to spare. For hold they count from 15 ps before the mean register: the port buffer and stub give at least 10 ps at FF, against the top's share of about 22 ps, with a few ps to spare. The partition's own hold repair then places the delay that the top would otherwise add, and it places it where it also sees the setup of the same path. Release 1.0 carried no hold budget and gave the inputs their setup by a 40 ps lead of the top's registers instead, which cost the top about 8,100 delay cells on the inputs at FF.
+The partition's slice-edge inputs keep 525 ps outside for setup: the top's 440 ps, about 40 ps of port buffer and stub at SS, and the top's share, 35 ps at the expected P of 350 ps, with 10 ps to spare. For hold they count from 15 ps before the mean register: the port buffer and stub give at least 10 ps at FF, against the top's share. The SLVT trunk scales less from SS to FF than the RVT one did (238 ps at FF for 329 ps at SS), so the pins also have a budget of 250 ps at FF, where the share is 25 ps. The first build leaves about 1 ps there by this count, and flat timing reads +11.4 ps at the inputs at FF. Two points of this derivation are open (design review, section Review of the shorter clock trees): the outputs keep 500 ps and a minimum of 0, and whether the partition's views already carry part of the top's share. The partition's own hold repair then places the delay that the top would otherwise add, and it places it where it also sees the setup of the same path. Release 1.0 carried no hold budget and gave the inputs their setup by a 40 ps lead of the top's registers instead, which cost the top about 8,100 delay cells on the inputs at FF.
 
 An earlier trial shortened the trunk with wider wires (segments of 220 um, M6 at 0.160 um), which brought the partitions' pins from 526 to 419 ps at SS on a global route. The placement estimate that balances the top's register groups cannot see the wide wire, so the groups came out up to 94 ps apart at FF, and a spacing rule on the wide wire stopped global routing. The SLVT trunk keeps the trunk's wires as they were, so its balance stays on the wires that the router builds.
 
@@ -405,8 +411,8 @@ Both levels close at a core period of 1,250 ps with 35 ps setup and 8 ps hold un
      - 440 ps in and out
      - 60 ps for the stub and port buffer, the rest to the partition
    * - Slice edge at the partition
-     - 500 ps in and out (440 ps plus 60 ps for the top's stub and port buffer)
-     - 1,250 - 500 - 35 = 715 ps
+     - 525 ps in, 500 ps out (440 ps, the top's stub and port buffer, and the top's share of the derates on the trunk, section Clock insertion and the slice edge)
+     - 1,250 - 525 - 35 = 690 ps in, 715 ps out
    * - North ports at the partition
      - 600 ps in and out (about 500 ps of top wire plus the top register)
      - 615 ps, for a path to or from one register by the pin
@@ -420,7 +426,7 @@ Both levels close at a core period of 1,250 ps with 35 ps setup and 8 ps hold un
      - 
      - one core period, 1,250 - 75 = 1,175 ps
 
-With the 5% late derate, the 715 ps of a slice-edge path allow about 680 ps of nominal delay. Slice-edge outputs come straight from registers by the pins. The inputs that need logic before their register are the tag answers, which are reduced to the 64-bit mask on arrival (an 8-bit compare for each way and an AND with the dirty bits), and that fits easily. The tightest internal path is the row buffer update, which compares the tags, selects the counter, increments or decrements it with saturation and writes the row back, all in one cycle.
+With the 5% late derate, the 690 ps of a slice-edge input path allow about 655 ps of nominal delay. Slice-edge outputs come straight from registers by the pins. The inputs that need logic before their register are the tag answers, which are reduced to the 64-bit mask on arrival (an 8-bit compare for each way and an AND with the dirty bits), and that fits easily. The tightest internal path is the row buffer update, which compares the tags, selects the counter, increments or decrements it with saturation and writes the row back, all in one cycle.
 
 The north ports are registered at both ends. The 500 ps of top wire cover one segment of the broadcast pipeline, from the north strip to the middle of a half row (426 um) or from there to the farthest pin it serves (about 320 um), with buffers every 120 um. The top is timed with the partition's Liberty model, so a flat timing run across both levels (a script of ours) checks that the two budgets add up. The model is written one corner a session from the parasitics of the partition's sign-off run.
 

@@ -209,3 +209,10 @@ So the SLVT clock cells cost 0.89 mW a partition, 7.1 mW for the eight, more tha
      - 94.8% / 93.4%
 
 The ratios stay inside the specification's limits but are worse than release 1.0's, which this release should not be. The next attempt keeps the short insertion with fewer SLVT cells: SLVT on the upper levels of both trees, where the delay adds up, and RVT or LVT on the leaf buffers that drive the flops, where most of the clock power is.
+
+Review and what is next
+-----------------------
+
+A review of the change from the requirements and the plan (design review, section Review of the shorter clock trees) found six cases. The hold budget of -15 ps was derived with the RVT trunk's ratio from SS to FF, while the SLVT trunk keeps more of its delay at FF (238 ps at FF for 329 ps at SS), so the pins need a budget at FF as well. The slice-edge outputs and the north ports carry no share of the derates yet. The split of the derate loss between the levels may count part of the partition's mean register twice. The top's registers still lead by 14 ps at SS, because the view's midpoint latency (257 ps) fell 19 ps short of the partition's own mean (276 ps). This build passes flat timing at every port in every mode regardless.
+
+Next: SLVT on the upper levels of both trees and RVT or LVT on the leaf buffers, to win back the clock power and the ratios; budgets of the outputs and north ports derived like the inputs'; the top's balance target from the partition's sign-off mean; the partition's hold at FF brought to 10 ps on ``rst_n``; and the release run of release 1.1.

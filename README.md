@@ -89,7 +89,7 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave t
 | Partition hold at FF (sign-off) | at least 10 ps | +6.5 ps | +9.7 ps (missed, see below) |
 | Partition setup at SS (sign-off) | at least 0 | +26.7 ps | +13.7 ps |
 | Partitions' clock pins at SS (top, extracted) | about 420 ps or less | 526 ps | 328.8 ps |
-| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead |
+| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead set; 14 ps early at SS, since the view's midpoint latency fell 19 ps short of the partition's mean (design review C5) |
 | Top's placed cells and cell area | about 19,000 or fewer, about 2,150 um2 or less | 25,848, 2,631.5 um2 | 17,590, 2,023.6 um2 |
 | Top's `BUFx2` cells, hold buffers put in by the flow | | 16,357, 9,542 | 8,681, 1,288 |
 | Cell area of the block (eight partitions and the top) | at least 400 um2 less than 1.0 | 40,166 um2 | 39,060 um2 (-1,106) |
@@ -104,7 +104,7 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave t
 | Router markers after each detailed route and ECO | none | not checked | none at either level |
 | Sign-off verdict | partition PASS, top OPEN on the M4.W.3 `tool:` row alone | PASS, OPEN | PASS; FAIL on `record` alone besides the M4.W.3 row |
 
-The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. The next attempt keeps SLVT on the upper levels of both trees, where the delay adds up, and puts RVT or LVT on the leaf buffers, where most of the clock power is.
+The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. A review of the change (design review, section Review of the shorter clock trees) found that the hold budget needs a budget for the pins at FF too, that the outputs and north ports carry no share of the derates, and that 14 ps of lead remain; the first build passes flat timing at every port regardless, and the fixes are for the next build. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. The next attempt keeps SLVT on the upper levels of both trees, where the delay adds up, and puts RVT or LVT on the leaf buffers, where most of the clock power is.
 
 ## Release 1.0
 

@@ -70,7 +70,16 @@ The marker is a spacing error on M3 between VSS and a signal net at (958.977, 11
 
 The point lies 7 nm below the M3 pad of the stacked via that joins that VSS rail to the VSS M7 strap above it. The grid puts such a stack at every rail under every M7 strap of the north strip, with the strap's full width of seven cuts on every via layer. Each pad on M3 is therefore a bar 0.508 um wide and 0.034 um high across the vertical M3 tracks, which are 0.036 um apart: 14 tracks blocked at every rail, and between two bars of one strap only 0.5 um of track. A cell under the strap (here ``_09386_``, a NAND2 at 958.770 .. 959.094, right under the stack) reaches its pins on M3 only through those short gaps, so an M3 wire there ends within a few nm of a bar. The router met those ends in its first detailed route, and in the ECO's full re-route it left one.
 
-Fix (commit ``bbe899c``, after this build): the stacks from the rails to M7 take two cuts (``add_pdn_connect -max_columns 2``), so each M3 to M6 pad is 0.118 um wide and leaves 10 of the 14 tracks free. The current of the rails is the top's own cells' alone, since the partitions take theirs from M7 through the partition grid, which keeps its cuts. A trial build of the top with that grid, on six threads and so on a placement of its own, started detailed routing with 2,313 markers and reached none in its fifth pass (225 after the second); the build with seven cuts started with 3,094 and reached none in its eighth (906 after the second). In the ECO stage's full re-route the trial went from 2,244 to none in five passes, the build with seven cuts from 3,080 to none in seven. Every one of these routes ended with no marker. A rebuild can still meet a marker by chance, so every detailed route and both ECO stages now fail on any marker or open net, write the layout as ``*_failed.odb`` for diagnosis and stop ``make signoff`` before sign-off reads it (``flow/route_check.tcl``).
+Fix (commit ``bbe899c``, after this build): the stacks from the rails to M7 take two cuts (``add_pdn_connect -max_columns 2``), so each M3 to M6 pad is 0.118 um wide and leaves 10 of the 14 tracks free. The current of the rails is the top's own cells' alone, since the partitions take theirs from M7 through the partition grid, which keeps its cuts. A trial build of the top with that grid, on six threads and so on a placement of its own, started detailed routing with 2,313 markers and reached none in its fifth pass (225 after the second); the build with seven cuts started with 3,094 and reached none in its eighth (906 after the second). In the ECO stage's full re-route the trial went from 2,244 to none in five passes, the build with seven cuts from 3,080 to none in seven. Every one of these routes ended with no marker. Sign-off's grid, routing, drop and timing checks on the trial's final database passed::
+
+    PASS  slack        60 of 60 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed        1.56% and 1.50% (1.57% and 1.50% with seven cuts)
+    FAIL  electrical   21 of 25 items passed
+            fail slew/func/SS: 1 pins over; worst _07428_/A2 0.3256 ns (at most 0.32)
+
+The one slew miss is a 72 um net from an ``AO21x1`` in the strip, which the ECO's slew repair left at its 10% margin on our extraction; the build with seven cuts had none. The ECO now repairs slew with the placement stages' margin of 20% (commit after ``44c43b3``). The trial's DRC was not run. A rebuild can still meet a marker by chance, so every detailed route and both ECO stages now fail on any marker or open net, write the layout as ``*_failed.odb`` for diagnosis and stop ``make signoff`` before sign-off reads it (``flow/route_check.tcl``).
 
 The power script's waveform
 ---------------------------

@@ -44,7 +44,9 @@ proc unchanged {inst} {
 # Slew, then setup
 set eco_setup_margin 10
 global_route -start_incremental
-set eco_slew_margin 10
+# A trial build of commit 86443b7 still left one pin 5.6 ps over 320 ps at SS in sign-off with a
+# margin of 10%, on a 70 um net from an AO21x1; the ECO keeps the placement stages' 20%.
+set eco_slew_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 report_slack repaired

@@ -58,7 +58,7 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-* Release 1.1's release run, one `make signoff RECORD=1` from a fresh clone with `build/` empty, has not been made. The flow at the head of main has been built once (section Release 1.1 in work), and the grid change of commit `bbe899c` has been built to the top's ECO stage in a trial but not through sign-off.
+* Release 1.1's release run, one `make signoff RECORD=1` from a fresh clone with `build/` empty, has not been made. The flow at the head of main has been built once (section Release 1.1 in work). The grid change of commit `bbe899c` was built in a trial of the top through its final database, where sign-off's grid, routing, drop and timing checks passed and one pin was 5.6 ps over the slew limit; the ECO's slew margin was raised after that and has not been built.
 * Two targets of release 1.1 were missed in its first build: the partition's own hold at FF (+9.7 ps against 10 ps) and the top's full-load power and power ratios, which rose with the SLVT clock cells (section Release 1.1 in work).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins.
 
@@ -118,7 +118,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks that continuous integration runs (18 minutes on a clean checkout of commit `4d72423`, on a loaded machine): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
+| `make check` | The landing checks that continuous integration runs (22 minutes on a clean checkout of commit `fc73ba0`, beside a sign-off run): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
 | `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
 | `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` repairs capture-mode setup and slew on the routed database and routes the changed nets again |

@@ -79,7 +79,7 @@ Fix (commit ``bbe899c``, after this build): the stacks from the rails to M7 take
     FAIL  electrical   21 of 25 items passed
             fail slew/func/SS: 1 pins over; worst _07428_/A2 0.3256 ns (at most 0.32)
 
-The one slew miss is a 72 um net from an ``AO21x1`` in the strip, which the ECO's slew repair left at its 10% margin on our extraction; the build with seven cuts had none. The ECO now repairs slew with the placement stages' margin of 20% (commit after ``44c43b3``). The trial's DRC was not run. A rebuild can still meet a marker by chance, so every detailed route and both ECO stages now fail on any marker or open net, write the layout as ``*_failed.odb`` for diagnosis and stop ``make signoff`` before sign-off reads it (``flow/route_check.tcl``).
+The one slew miss is a 72 um net from an ``AO21x1`` in the strip, which the ECO's slew repair left at its 10% margin on our extraction; the build with seven cuts had none. The ECO now repairs slew with the placement stages' margin of 20% (commit ``947ec09``, not built yet). The trial's DRC was not run. A rebuild can still meet a marker by chance, so every detailed route and both ECO stages now fail on any marker or open net, write the layout as ``*_failed.odb`` for diagnosis and stop ``make signoff`` before sign-off reads it (``flow/route_check.tcl``).
 
 The power script's waveform
 ---------------------------

@@ -119,7 +119,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | Command | What it does |
 |---|---|
 | `make check` | The landing checks that continuous integration runs (22 minutes on a clean checkout of commit `fc73ba0`, beside a sign-off run): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
-| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
+| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. A detailed route or ECO that leaves a router marker or an open net fails its stage, and a step whose inputs failed is not run. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
 | `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` repairs capture-mode setup and slew on the routed database and routes the changed nets again |
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |

@@ -52,7 +52,7 @@ The two clock tree stages differ only in one log line, ``[INFO DPL-0020] Mirrore
     <     - delaybuf_21_clk_core BUFx12f_ASAP7_75t_R + SOURCE TIMING + PLACED ( 79920 89910 ) FS ;
     >     - delaybuf_21_clk_core BUFx12f_ASAP7_75t_R + SOURCE TIMING + PLACED ( 79920 89910 ) S ;
 
-The same command on the same placement in a session of its own, five times at one thread and five at eight, always gave one result, so the choice depends on the state that the tree and repair steps leave behind, not on the command alone. We found no way to make it repeat. Global routing from the two identical clock tree databases gave identical databases (``59b464a3710b``); from the two different ones it gave setup of -118.5 and -131.6 ps at SS at that stage, which the later stages repair differently. That is enough to explain the rebuild's other layout, although we cannot see the other machine's databases and so cannot name its first differing stage.
+In a session of its own, on the tree stage's database with those two cells put back, the same command gave one result in five runs at one thread and in five at eight, and on the placed database in three runs with and three without address space randomisation, so the choice depends on the state that the tree and repair steps leave behind in the session, not on the command alone. We found no way to make it repeat. Global routing from the two identical clock tree databases gave identical databases (``59b464a3710b``); from the two different ones it gave setup of -118.5 and -131.6 ps at SS at that stage, which the later stages repair differently. That is enough to explain the rebuild's other layout, although we cannot see the other machine's databases and so cannot name its first differing stage.
 
 Two further causes were tested and ruled out on global placement, the first stage with floating-point work over threads. The math library picks its routines by processor features, so we ran the stage once with the AVX2 and FMA routines masked (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``), as on an older processor: the database was the same byte for byte. Placement also repeated in every run above.
 

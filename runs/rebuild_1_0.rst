@@ -47,7 +47,7 @@ We built the partition twice from the same commit on this machine, side by side 
     5_2_detail_place    c53a629e2e70   c53a629e2e70
     6_1_cts             b595656c5228   ae3d05b97563
 
-The two clock tree stages differ only in one log line, ``[INFO DPL-0020] Mirrored 14082 instances`` against ``14080``. Two more runs of the stage from the first clone's placement gave ``b595656c5228`` and ``41b85f7f08d1``, both mirroring 14,082 cells with logs identical to the line. Their DEF files differ in two cells alone, two stacked delay buffers of the tree that ``optimize_mirroring`` left in one run and flipped in the other::
+The two clock tree stages differ only in one log line, ``[INFO DPL-0020] Mirrored 14082 instances`` against ``14080``. Two more runs of the stage from the first clone's placement, both with address space randomisation off (``setarch -R``), gave ``b595656c5228`` and ``41b85f7f08d1``, both mirroring 14,082 cells with logs identical to the line. Their DEF files differ in two cells alone, two stacked delay buffers of the tree that ``optimize_mirroring`` left in one run and flipped in the other::
 
     <     - delaybuf_21_clk_core BUFx12f_ASAP7_75t_R + SOURCE TIMING + PLACED ( 79920 89910 ) FS ;
     >     - delaybuf_21_clk_core BUFx12f_ASAP7_75t_R + SOURCE TIMING + PLACED ( 79920 89910 ) S ;

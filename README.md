@@ -56,11 +56,11 @@ Closed:
 * `make handoff` writes the views, netlists, parasitics, constraints, scan chains and the power and drop reports of both levels into `build/handoff/`, with a manifest (`flow/handoff.mk`). Excerpts of the power and drop reports and the two drop maps are in `runs/power_ir/`, from the release run.
 * One clean `make signoff` in one invocation from a clean checkout, with `build/` empty, and release 1.0 from it (section Release 1.0).
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open (each sign-off miss stands in `signoff/pending` with its figure):
 
 * Release 1.1's release run, one `make signoff RECORD=1` from a fresh clone with `build/` empty, has not been made. The flow at the head of main has been built once (section Release 1.1 in work). The grid change of commit `bbe899c` was built in a trial of the top through its final database, where sign-off's grid, routing, drop and timing checks passed and one pin was 5.6 ps over the slew limit; the ECO's slew margin was raised after that and has not been built.
 * Two targets of release 1.1 were missed in its first build: the partition's own hold at FF (+9.7 ps against 10 ps) and the top's full-load power and power ratios, which rose with the SLVT clock cells (section Release 1.1 in work).
-* `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins.
+* `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
@@ -72,7 +72,7 @@ Known weaknesses, found by the benches, the probes or by reasoning:
 * The 7-cycle visibility bound (design review R12) is asserted in the slice bench at its worst case, built explicitly in the saturation run (filter branch stopped, both banks of the key missing with a dirty row to replace): the drop at zero must reach `sts_exact` within 8 cycles, one for the output register. It measures 7 on the RTL and on both netlists. `sts_exact` is the only port where that timing shows, so the bound is checked through it.
 * Sign-off takes the macros' power from their Liberty views, far above the specification's figures, so its drop figures are pessimistic for the macros. The macro models are abstract and typical-only, so every power and drop figure that includes them is an estimate.
 * The own power script simulates the partitions as RTL inside the top, so their share of each top figure comes from the partition bench's own windows. It defines no clock in its power sessions, so every pin, the clock trees included, takes the waveform's activity.
-* The slice's hold slack is small (+6.5 ps), and flat timing reads hold inside a block a few ps worse than the block alone.
+* The slice's hold slack is small (+6.5 ps; +9.7 ps in the first build of release 1.1), and flat timing reads hold inside a block a few ps worse than the block alone.
 * The slice's ECO routes the whole partition again from its guides, which takes about 40 minutes; routing only the changed nets broke untouched nets in the router. The top's ECO does the same, after routing only the changed nets stopped twice at a pin without an access point, and it needs its parasitics from a session of their own.
 * The top's own Liberty view (`make handoff`) has no arcs on the `clk_reg` ports, since `write_timing_model` writes arcs only to clocks defined on ports, and gives the slow corner's falling clock insertion as twice the rising one. Those ports are timed from the netlist and parasitics.
 * The tester must change `scan_en` only while `clk` is low (interface specification, Clocks and resets); a fall while `clk` is high cuts the last shift pulse of `clk_reg` short.

@@ -40,17 +40,43 @@ step() {
   grep -E "^SIGNOFF " "build/signoff_all/$name.log" | tail -1 || true
 }
 
+# step_beside NAME [STEP ...] -- COMMAND: the same, started in the background; join_steps waits for
+# them and counts each as passed only if its own tally says so
+beside=""
+step_beside() {
+  local name=$1
+  beside="$beside $name"
+  step "$@" > "build/signoff_all/$name.tally" 2>&1 &
+}
+join_steps() {
+  wait
+  local name
+  for name in $beside; do
+    cat "build/signoff_all/$name.tally"
+    if grep -q "^--- $name passed" "build/signoff_all/$name.tally"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+    fi
+  done
+  beside=""
+}
+
 # Partition; its timing views take the parasitics of its sign-off run
 step slice_gds -- make gds
 step slice_signoff slice_gds -- make signoff-slice
 step slice_views slice_gds -- make views
 
-# Top, on the partition's views and GDS
+# Top, on the partition's views and GDS; beside its sign-off, the own checks that read only the
+# layouts and netlists
 step top_gds slice_views -- make top-gds
-step top_signoff top_gds -- make top-signoff
+step_beside top_signoff top_gds -- make top-signoff
+step_beside own_checks_layout top_gds -- make own-checks-layout
+join_steps
 
-# Own checks on both levels
-step own_checks top_gds -- make own-checks
+# Own checks that read both levels' sign-off runs
+step own_checks_signoff top_signoff -- make own-checks-signoff
 
 # Hand-off folder for chip integration
 step handoff top_gds -- make handoff

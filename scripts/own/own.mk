@@ -24,10 +24,24 @@ own_bad = mkdir -p $(OWN)/bad; \
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:%=%-bad) own-power-placed
 
-own-checks:
-	@failed=; for check in $(OWN_CHECKS); do echo "=== $$check"; \
+# The checks that read only the layouts and netlists, and those that read the sign-off runs of both levels
+# (full load, parasitics, drop, DRC markers); make signoff runs the first group beside the top's sign-off.
+OWN_CHECKS_SIGNOFF := own-power own-flat-timing own-ir-total own-nested-macro-pins
+OWN_CHECKS_LAYOUT := $(filter-out $(OWN_CHECKS_SIGNOFF),$(OWN_CHECKS))
+.PHONY: own-checks-layout own-checks-signoff
+
+run_own_checks = failed=; for check in $(1); do echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
+
+own-checks:
+	@$(call run_own_checks,$(OWN_CHECKS))
+
+own-checks-layout:
+	@$(call run_own_checks,$(OWN_CHECKS_LAYOUT))
+
+own-checks-signoff:
+	@$(call run_own_checks,$(OWN_CHECKS_SIGNOFF))
 
 own-checks-bad:
 	@failed=; for check in $(OWN_CHECKS:%=%-bad); do echo "=== $$check"; \

@@ -8,10 +8,12 @@
 source flow/asap7.tcl
 source $::env(SETTINGS)
 source flow/route_check.tcl
+source flow/clock_leaves.tcl
 set_thread_count $thread_count
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 read_views $repair_corners 0
 set ::clock_tree_built 1
 read_sdc constraints/rel_slice_func.sdc
@@ -38,6 +40,10 @@ write_spef $spef
 foreach corner [string tolower $repair_corners] { read_spef -corner $corner $spef }
 report_slack extracted
 
+# Leaf clock buffers in RVT (flow/clock_leaves.tcl)
+swap_clock_leaves $clock_buffers
+report_slack "leaves in RVT"
+
 # Cells as routed
 set before {}
 foreach inst [$block getInsts] {
@@ -53,7 +59,43 @@ proc unchanged {inst} {
 # partition 4 to 6 ps worse than the partition alone.
 set eco_setup_margin 30
 set eco_hold_margin 12
+
+# Hold endpoints under the margin on the extracted parasitics, each with its setup slack
+# Once global routing is open for the repair, the repaired nets are timed on its estimates: in
+# rel_slice_clock_1 the repair ended its round at 12.4 ps while the reset port's path into
+# g_bank[0].u_bank_ctrl.reset_reg, 5.3 ps on the extracted parasitics before it, came out of the
+# routed ECO at 5.6 ps untouched, and sign-off read 9.7. Each such endpoint gets a delay cell of
+# its own ahead of the repair, where setup at SS leaves room for it.
+set mend_setup_room 50
+set mend_cell HB1xp67_ASAP7_75t_R
+set mends {}
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 \
+  -endpoint_path_count 1 -sort_by_slack] {
+  lappend mends [list [get_property $path endpoint] [get_property $path slack]]
+}
+# (path ends do not outlive a new timing query, pins do)
+set mends [lmap item $mends { lassign $item pin slack; list $pin $slack [get_property $pin slack_max] }]
+
 global_route -start_incremental
+unset_dont_use [get_lib_cells $mend_cell]
+set mended 0
+foreach item $mends {
+  lassign $item pin slack setup
+  set name [get_full_name $pin]
+  if {$setup < $mend_setup_room} {
+    puts [format "eco: hold %.1f ps at %s left to repair, setup %.1f ps" $slack $name $setup]
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $mend_cell -net [get_full_name [$pin net]] \
+    -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name hold_mend -net_name hold_mend_net
+  puts [format "eco: hold %.1f ps at %s, setup %.1f ps: a delay cell of its own" $slack $name $setup]
+  incr mended
+}
+set_dont_use [get_lib_cells $mend_cell]
+puts "eco: $mended of [llength $mends] hold endpoints under $eco_hold_margin ps mended ahead of repair"
 repair_timing -setup -setup_margin $eco_setup_margin
 foreach cell $hold_cells { unset_dont_use [get_lib_cells $cell] }
 for {set round 0} {$round < 3} {incr round} {

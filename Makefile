@@ -99,7 +99,7 @@ $(BUILD)/6_2_global_route.stamp: FORCE
 $(BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/detail_route.tcl flow/route_check.tcl
 $(BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/eco.tcl flow/route_check.tcl $(PARTITION_SDC)
+	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/eco.tcl flow/route_check.tcl flow/clock_leaves.tcl $(PARTITION_SDC)
 $(BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/final.tcl $(PARTITION_SDC)
 $(BUILD)/6_final.gds.stamp: FORCE

@@ -92,7 +92,7 @@ $(TOP_BUILD)/6_2_global_route.stamp: FORCE
 $(TOP_BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl flow/route_check.tcl
 $(TOP_BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/route_check.tcl flow/clock_leaves.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/route_check.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/final.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.gds.stamp: FORCE

@@ -30,8 +30,12 @@ proc clock_leaf_buffers {buffers} {
   return $leaves
 }
 
-proc swap_clock_leaves {buffers} {
-  set swapped 0
+# A leaf whose clock pins then see more than max_slew ps (at the session's slowest corner) goes
+# back to SLVT. In the first trial one register of the writeback macros' BIST logic, far from its
+# leaf, came to 61.8 ps at TT in sign-off (81.2 at SS), over the 60 ps limit, while every other
+# clock pin stayed under 41 ps at TT (60 at SS).
+proc swap_clock_leaves {buffers max_slew} {
+  set swapped {}
   set kept 0
   foreach inst [clock_leaf_buffers $buffers] {
     set name [[$inst getMaster] getName]
@@ -39,8 +43,27 @@ proc swap_clock_leaves {buffers} {
     set master [[ord::get_db] findMaster $rvt]
     if {$master eq "NULL"} { error "clock leaves: no master $rvt" }
     $inst swapMaster $master
-    incr swapped
+    dict set swapped [$inst getName] [list $inst $name]
   }
-  puts "clock leaves: $swapped leaf buffers swapped to RVT, $kept not SLVT"
-  if {!$swapped} { error "clock leaves: no SLVT leaf buffer found" }
+  # Worst clock pin slew behind each swapped leaf
+  set worst {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set leaf [[sta::sta_to_db_inst [$driver instance]] getName]
+    if {![dict exists $swapped $leaf]} continue
+    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    if {![dict exists $worst $leaf] || $slew > [dict get $worst $leaf]} { dict set worst $leaf $slew }
+  }
+  set back 0
+  dict for {leaf slew} $worst {
+    if {$slew <= $max_slew} continue
+    lassign [dict get $swapped $leaf] inst name
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    puts [format "clock leaves: %s kept in SLVT, %.1f ps at its clock pins in RVT" $leaf $slew]
+    incr back
+  }
+  puts "clock leaves: [expr {[dict size $swapped] - $back}] leaf buffers swapped to RVT, $back kept in SLVT for\
+    slew, $kept not SLVT"
+  if {[dict size $swapped] == $back} { error "clock leaves: no leaf buffer swapped" }
 }

@@ -41,7 +41,7 @@ foreach corner [string tolower $repair_corners] { read_spef -corner $corner $spe
 report_slack extracted
 
 # Leaf clock buffers in RVT (flow/clock_leaves.tcl)
-swap_clock_leaves $clock_buffers
+swap_clock_leaves $clock_buffers $clock_leaf_slew
 report_slack "leaves in RVT"
 
 # Cells as routed
@@ -55,10 +55,14 @@ proc unchanged {inst} {
 }
 
 # Setup, then hold with the delay cells
-# Hold keeps 12 ps, so that sign-off reads at least 10 ps at FF: flat timing reads hold inside the
-# partition 4 to 6 ps worse than the partition alone.
+# Hold keeps 15 ps, so that sign-off reads at least 10 ps at FF: flat timing reads hold inside the
+# partition 4 to 6 ps worse than the partition alone, and the full re-route below moved single
+# macro inputs by up to 5 ps (a writeback macro's data input from 12 ps or more to 7.8 in the
+# first trial of RVT leaves).
 set eco_setup_margin 30
-set eco_hold_margin 12
+set eco_hold_margin 15
+# The leaves' clock pins at SS: 65 ps is about 47 ps at TT, against sign-off's 60 ps limit there.
+set clock_leaf_slew 65
 
 # Hold endpoints under the margin on the extracted parasitics, each with its setup slack
 # Once global routing is open for the repair, the repaired nets are timed on its estimates: in

@@ -52,7 +52,7 @@ proc swap_clock_leaves {buffers max_slew} {
     if {$driver eq ""} continue
     set leaf [[sta::sta_to_db_inst [$driver instance]] getName]
     if {![dict exists $swapped $leaf]} continue
-    set slew [sta::time_sta_ui [get_property $pin slew_max]]
+    set slew [get_property $pin slew_max]
     if {![dict exists $worst $leaf] || $slew > [dict get $worst $leaf]} { dict set worst $leaf $slew }
   }
   set back 0

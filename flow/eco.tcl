@@ -41,6 +41,8 @@ foreach corner [string tolower $repair_corners] { read_spef -corner $corner $spe
 report_slack extracted
 
 # Leaf clock buffers in RVT (flow/clock_leaves.tcl)
+# The leaves' clock pins at SS: 65 ps is about 47 ps at TT, against sign-off's 60 ps limit there.
+set clock_leaf_slew 65
 swap_clock_leaves $clock_buffers $clock_leaf_slew
 report_slack "leaves in RVT"
 
@@ -61,8 +63,6 @@ proc unchanged {inst} {
 # first trial of RVT leaves).
 set eco_setup_margin 30
 set eco_hold_margin 15
-# The leaves' clock pins at SS: 65 ps is about 47 ps at TT, against sign-off's 60 ps limit there.
-set clock_leaf_slew 65
 
 # Hold endpoints under the margin on the extracted parasitics, each with its setup slack
 # Once global routing is open for the repair, the repaired nets are timed on its estimates: in

@@ -90,8 +90,9 @@ foreach item $mends {
     puts [format "eco: hold %.1f ps at %s left to repair, setup %.1f ps" $slack $name $setup]
     continue
   }
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  lassign [$inst getLocation] x y
+  # at the pin: a macro's origin can lie tens of um from its data input (trial 2: 347 ps of slew)
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} { lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y }
   insert_buffer -buffer_cell $mend_cell -net [get_full_name [$pin net]] \
     -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name hold_mend -net_name hold_mend_net

@@ -41,6 +41,43 @@ clock_tree_synthesis -clk_nets $tree_roots -buf_list $clock_buffers -root_buf $c
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaves beside their registers
+# The tree builder puts a branch's leaf buffers on its own grid. On the sparse clk_reg tree one
+# leaf (clkbuf_4_8__f_clk_reg) stood 70 um from its farthest register in two builds, and its
+# routed wire gave exact_request[0]_reg 62.3 ps of clock slew at TT in release 1.1's release run,
+# 74.4 ps in a trial and 42.5 ps in rel_top_clock_1 (limit 60). Every other leaf lies within
+# 28 um of its registers. A leaf whose farthest register lies more than leaf_reach um away moves
+# to the middle of its registers' box; the legalizer below finds its site.
+set leaf_reach 30.0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x0 y0
+  set xs {}
+  set ys {}
+  set reach 0.0
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} { set leaf 0; break }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set reach [expr {max($reach, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+  }
+  if {!$leaf || ![llength $xs] || $reach <= $leaf_reach} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+  puts [format "cts: %s moved to its %d registers, %.1f um from the farthest before" [$inst getName] [llength $xs] $reach]
+  incr moved
+}
+puts "cts: $moved leaves moved beside their registers"
+estimate_parasitics -placement
+
 # Balance
 # Each register group meets the partitions' port registers: the mean arrival at the
 # partitions' clock pins plus the view's latency. Buffers go in at each group's tap; a first round puts

@@ -28,3 +28,7 @@ rel_top_budget_1,2026-12-26,389a830,top,6_final,0.0,0,6.4,0,366,2443.3,86.6,"tri
 rel_slice_clock_1,2026-12-26,04a0a55,partition,6_final,13.7,0,9.7,0,0,4629.5,54.1,"make signoff from the commit (not a release run): SLVT clock cells, slice-edge inputs 525/-15 ps; SIGNOFF PASS (29 checks); insertion 276.2 ps and skew 77.5 ps at SS (1.0: 411, 92); 30680 placed cells; 3276 HB hold cells; clock-pin slew 52.3 ps at TT; 0 router markers after detailed route and ECO"
 rel_top_clock_1,2026-12-26,04a0a55,top,6_final,9.6,0,13.0,0,374,2023.6,86.4,"make signoff from the commit (not a release run) on rel_slice_clock_1: SLVT trunk and trees, no register lead; SIGNOFF FAIL on record alone (cell area 2023.6 against the recorded 2631.5) besides the M4.W.3 tool row (374 markers); partitions' clock pins 328.8 ps at SS; insertion 635 ps, skew 287 ps; 17590 placed cells; 1288 hold buffers; clock-pin slew 42.5 ps at TT; flat hold 10.4 ps at FF; power 394.7 mW; 0 router markers after detailed route and ECO"
 rel_top_pdn_trial,2026-12-26,86443b7,top,6_4_eco,11.3,0,62.1,0,,,,"trial of two cuts a rail stack on six threads, on rel_slice_clock_1's views, to the ECO stage: detailed route 2313 markers in the first pass and none in the fifth (3094 and the eighth in rel_top_clock_1); ECO re-route 2244 to none in five passes; no sign-off"
+rel_slice_release_1_1,2026-12-26,15c0bb3,partition,6_final,13.7,0,9.7,0,0,4629.5,54.1,"first release run of release 1.1 (make signoff RECORD=1 from a fresh clone): SIGNOFF PASS (28 checks, lock included); every stage's database byte for byte that of rel_slice_clock_1; figures not recorded, since the top failed"
+rel_top_release_1_1,2026-12-26,15c0bb3,top,6_final,9.1,0,5.6,0,374,2034.2,86.4,"first release run of release 1.1: SIGNOFF FAIL on clocks (clock-pin slew 62.3 ps at TT at exact_request[0]_reg/CLK, 3 pins over 60: a clk_reg leaf 70.7 um from its registers) besides the M4.W.3 tool row (374); 0 router markers after detailed route and ECO; 17744 placed cells; 1435 hold buffers; power 394.7 mW; own checks on sign-off not run; see runs/release_1_1_run_1.rst"
+rel_slice_leaf_1,2026-12-26,8d915de,partition,6_final,19.7,0,7.8,0,0,4636.8,54.1,"trial on branch leaf_rvt from rel_slice_clock_1's detailed route: leaf clock buffers in RVT in the ECO, hold endpoints under 12 ps mended before repair; SIGNOFF FAIL on clocks (one clock pin 61.8 ps at TT); power 47.9 mW (48.6), clock power 3.09 mW (3.81); insertion 288.3 ps; hold 7.8 ps at a writeback macro input"
+rel_top_leaf_1,2026-12-26,89f5b90,top,6_final,0.0,0,6.6,0,366,2010.6,86.4,"trial on branch leaf_rvt on rel_slice_leaf_1, registers balanced to the views' mean register: SIGNOFF FAIL on clocks (74.4 ps at exact_request[0]_reg/CLK, 5 pins over) and levels besides the M4.W.3 tool row; power 389.2 mW; setup 0.0 ps is lockup latch borrowing; 0 router markers after detailed route and ECO"

@@ -6,7 +6,7 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 The top as routed in the release run rel_top_release_1_0 (1,718 x 129 um, the eight partitions below the strip of the top's own logic), drawn by `make top-image-routed`.
 
-**Status: released as 1.0, not signed off; release 1.1 in work.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels and has no register lead (section Release 1.1 in work, with the figures of its first build from commit `04a0a55`). Release 1.1's release run has not been made. Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
+**Status: released as 1.0, not signed off; release 1.1 in work, its first release run failed.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels and has no register lead. Release 1.1's first release run, one `make signoff RECORD=1` from a fresh clone of commit `15c0bb3` with `build/` empty, passed the partition's sign-off and failed the top's on the clock-pin slew at TT (62.3 ps at three registers of the `clk_reg` tree, limit 60), so release 1.1 was not made (section Release 1.1 in work, `runs/release_1_1_run_1.rst`). Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
 
 * `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner (its lock check, which had nothing to compare inside the run, passed when run on its own afterwards).
 * `rel_top` (run rel_top_release_1_0, on the eight partitions of the same run) ends in **SIGNOFF OPEN**, with 28 checks passing. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row in `signoff/pending`, and the own check `make own-nested-macro-pins` stands in for it. Only SIGNOFF PASS is signed off, so the block as a whole is not.
@@ -58,8 +58,8 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-* Release 1.1's release run, one `make signoff RECORD=1` from a fresh clone with `build/` empty, has not been made. The flow at the head of main has been built once (section Release 1.1 in work). The grid change of commit `bbe899c` was built in a trial of the top through its final database, where sign-off's grid, routing, drop and timing checks passed and one pin was 5.6 ps over the slew limit; the ECO's slew margin was raised after that and has not been built.
-* Two targets of release 1.1 were missed in its first build: the partition's own hold at FF (+9.7 ps against 10 ps) and the top's full-load power and power ratios, which rose with the SLVT clock cells (section Release 1.1 in work).
+* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage; a trial of it on the release run's placed top had reached detailed routing when this README was written, and has no sign-off yet. The release run's own checks on the sign-off runs (flat timing, power ratios, total drop, M4.W.3 markers) were not run, since the top's sign-off failed.
+* Targets of release 1.1 missed so far: the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (worse than 1.0's in the first build; not measured in the release run). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels (`runs/leaf_rvt.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
@@ -104,7 +104,17 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave t
 | Router markers after each detailed route and ECO | none | not checked | none at either level |
 | Sign-off verdict | partition PASS, top OPEN on the M4.W.3 `tool:` row alone | PASS, OPEN | PASS; FAIL on `record` alone besides the M4.W.3 row |
 
-The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. A review of the change (design review, section Review of the shorter clock trees) found that the hold budget needs a budget for the pins at FF too, that the outputs and north ports carry no share of the derates, and that 14 ps of lead remain; the first build passes flat timing at every port regardless, and the fixes are for the next build. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. The next attempt keeps SLVT on the upper levels of both trees, where the delay adds up, and puts RVT or LVT on the leaf buffers, where most of the clock power is.
+The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. A review of the change (design review, section Review of the shorter clock trees) found that the hold budget needs a budget for the pins at FF too, that the outputs and north ports carry no share of the derates, and that 14 ps of lead remain; the first build passes flat timing at every port regardless, and the fixes are for the next build. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. Keeping SLVT on the upper levels of the trees, where the delay adds up, and RVT on the leaf buffers, where most of the clock power is, was tried on branch `leaf_rvt` (below).
+
+### First release run of 1.1
+
+One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/` empty, ran on 2026-12-26 from 18:55 to about 23:40 UTC (`runs/release_1_1_run_1.rst`, runs rel_slice_release_1_1 and rel_top_release_1_1). The partition rebuilt every stage's database byte for byte as in rel_slice_clock_1 and passed sign-off (SIGNOFF PASS, 28 checks, lock included), so the partition's figures in the table above are also the release run's. The top routed with no marker after detailed routing and after the ECO, and failed sign-off on `clocks` alone besides the M4.W.3 `tool:` row (374 markers): three registers of the `clk_reg` tree saw up to 62.3 ps of clock slew at TT, behind a leaf buffer that the tree builder had placed 70.7 um from them. Its other figures: setup +9.1 ps and hold +5.6 ps at FF (a scan input between two of the top's registers), partitions' clock pins at 340.6 ps at SS, insertion 637 ps and skew 283 ps, 17,744 placed cells and 2,034.2 um2 of cells with 1,435 hold buffers, block cell area 39,070 um2 (-1,096 against 1.0), full-load power 394.7 mW, drop 1.57% and 1.50%. The own checks that read only layouts and netlists passed beside the top's sign-off; those that read the sign-off runs were not run. The run's figures were written into the clone's `runs/signoff.csv` but are not committed, so that file keeps release 1.0's figures.
+
+Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um from its farthest register to the middle of its registers, in the tree stage before balancing. On the release run's placed top it moved that leaf alone; the trial's routing and sign-off are recorded in `runs/release_1_1_run_1.rst` once they end.
+
+### Leaf clock buffers in RVT (branch `leaf_rvt`, not in main)
+
+The SLVT clock cells cost about 1 mW a partition, almost all of it in the 577 leaf buffers (`runs/leaf_rvt.rst`). Trial 1 swapped the partition's leaves to RVT in its ECO stage, gave each hold endpoint under the ECO's margin a delay cell of its own before the repair, and balanced the top's registers to the views' mean register (design review C5). The partition's power fell from 48.6 to 47.9 mW and the top's from 394.7 to 389.2 mW, still 0.3 mW above release 1.0. Both levels failed sign-off on clock-pin slew at TT (the partition at one register, 61.8 ps; the top at the `clk_reg` leaf above, 74.4 ps), and the partition's hold at FF came to +7.8 ps at a writeback macro's data input. Trial 2 keeps a leaf in SLVT where RVT would pass 65 ps at its clock pins at SS and raises the ECO's hold margin to 15 ps; it was still running when this README was written.
 
 ## Release 1.0
 
@@ -119,7 +129,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | Command | What it does |
 |---|---|
 | `make check` | The landing checks that continuous integration runs (22 minutes on a clean checkout of commit `fc73ba0`, beside a sign-off run): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
-| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. A detailed route or ECO that leaves a router marker or an open net fails its stage, and a step whose inputs failed is not run. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
+| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. A detailed route or ECO that leaves a router marker or an open net fails its stage, and a step whose inputs failed is not run. The own checks that read only layouts and netlists (`make own-checks-layout`) run beside the top's sign-off, those that read the sign-off runs (`make own-checks-signoff`) after it. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
 | `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` repairs capture-mode setup and slew on the routed database and routes the changed nets again |
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |

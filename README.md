@@ -89,7 +89,7 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave t
 | Partition hold at FF (sign-off) | at least 10 ps | +6.5 ps | +9.7 ps (missed, see below) |
 | Partition setup at SS (sign-off) | at least 0 | +26.7 ps | +13.7 ps |
 | Partitions' clock pins at SS (top, extracted) | about 420 ps or less | 526 ps | 328.8 ps |
-| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead set; 14 ps early at SS, since the view's midpoint latency fell 19 ps short of the partition's mean (design review C5) |
+| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead set; about 3 ps early at SS, the views' midpoint latency against the registers' mean timed as the views are (design review C5; sign-off's 276.2 ps counts from the clock port's driving cell) |
 | Top's placed cells and cell area | about 19,000 or fewer, about 2,150 um2 or less | 25,848, 2,631.5 um2 | 17,590, 2,023.6 um2 |
 | Top's `BUFx2` cells, hold buffers put in by the flow | | 16,357, 9,542 | 8,681, 1,288 |
 | Cell area of the block (eight partitions and the top) | at least 400 um2 less than 1.0 | 40,166 um2 | 39,060 um2 (-1,106) |

@@ -1,7 +1,7 @@
 Release 1.1, first release run: failed at the top's clock-pin slew
 ==================================================================
 
-A fresh clone of commit ``15c0bb3``, with ``build/`` linked to an empty folder, ran ``make signoff RECORD=1`` in one invocation on 2026-12-26 from 18:55 to about 23:40 (UTC). The runs are named rel_slice_release_1_1 and rel_top_release_1_1 in ``runs/runs.csv``. The partition passed sign-off; the top failed ``clocks`` on three clock pins over the slew limit at TT, so release 1.1 was not made. Two trials of the next flow ran beside it on part of the machine (``runs/leaf_rvt.rst``), so the step times below are those of a loaded machine. Its figures are not recorded in ``runs/signoff.csv``: that file keeps release 1.0's figures until a release run passes.
+A fresh clone of commit ``15c0bb3``, with ``build/`` linked to an empty folder, ran ``make signoff RECORD=1`` in one invocation on 2026-12-26 from 18:55 to 23:35 (UTC), 4 hours 40 minutes. The runs are named rel_slice_release_1_1 and rel_top_release_1_1 in ``runs/runs.csv``. The partition passed sign-off; the top failed ``clocks`` on three clock pins over the slew limit at TT, so release 1.1 was not made. Two trials of the next flow ran beside it on part of the machine (``runs/leaf_rvt.rst``), so the step times below are those of a loaded machine. Its figures are not recorded in ``runs/signoff.csv``: that file keeps release 1.0's figures until a release run passes.
 
 Steps
 -----
@@ -23,6 +23,10 @@ The tally of ``scripts/signoff_all.sh`` so far, from its log (the top's sign-off
     === own_checks_signoff: make own-checks-signoff
     --- own_checks_signoff FAILED: not run, since top_signoff failed
     === handoff: make handoff
+    --- handoff passed in 1100 s
+
+    failed steps: top_signoff own_checks_signoff
+    6 passed, 2 failed
 
 The partition
 -------------
@@ -120,4 +124,4 @@ The top's hold at FF fell from +13.0 to +5.6 ps, on a scan input between two of 
 What was not run
 ----------------
 
-``own_checks_signoff`` (flat timing, the power ratios, the total drop and the M4.W.3 markers on macro pins) was not run by ``make signoff``, since the top's sign-off failed. The own checks that read only layouts and netlists passed in the run: scan shift through the eight chains of both levels, the four-state reset, the clock edges, the Vt share and utilization (15.5% and 5.4% SLVT), the views' derates, memory BIST on the final netlists and the clock branches stopping.
+``own_checks_signoff`` (flat timing, the power ratios, the total drop and the M4.W.3 markers on macro pins) was not run by ``make signoff``, since the top's sign-off failed. We ran ``make own-checks-signoff`` on the same clone afterwards, as a command of its own; its results are in section Own checks on the sign-off runs. ``make handoff`` built its 65 files; its manifest names the commit as ``15c0bb3 (dirty)``, since the recording sign-off runs had written their figures into the clone's ``runs/signoff.csv``. Its power reports passed the ratios (partition 7.2% idle and 38.6% report-only, top 11.2% and 39.6%, as in rel_top_clock_1) and the drop (2.36% VDD, 2.27% VSS at 1.25 times full load). The own checks that read only layouts and netlists passed in the run: scan shift through the eight chains of both levels, the four-state reset, the clock edges, the Vt share and utilization (15.5% and 5.4% SLVT), the views' derates, memory BIST on the final netlists and the clock branches stopping.

@@ -108,7 +108,7 @@ The top's `record` check fails because its cell area moved by more than the 2% t
 
 ### First release run of 1.1
 
-One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/` empty, ran on 2026-12-26 from 18:55 to about 23:40 UTC (`runs/release_1_1_run_1.rst`, runs rel_slice_release_1_1 and rel_top_release_1_1). The partition rebuilt every stage's database byte for byte as in rel_slice_clock_1 and passed sign-off (SIGNOFF PASS, 28 checks, lock included), so the partition's figures in the table above are also the release run's. The top routed with no marker after detailed routing and after the ECO, and failed sign-off on `clocks` alone besides the M4.W.3 `tool:` row (374 markers): three registers of the `clk_reg` tree saw up to 62.3 ps of clock slew at TT, behind a leaf buffer that the tree builder had placed 70.7 um from them. Its other figures: setup +9.1 ps and hold +5.6 ps at FF (a scan input between two of the top's registers), partitions' clock pins at 340.6 ps at SS, insertion 637 ps and skew 283 ps, 17,744 placed cells and 2,034.2 um2 of cells with 1,435 hold buffers, block cell area 39,070 um2 (-1,096 against 1.0), full-load power 394.7 mW, drop 1.57% and 1.50%. The own checks that read only layouts and netlists passed beside the top's sign-off; those that read the sign-off runs were not run. The run's figures were written into the clone's `runs/signoff.csv` but are not committed, so that file keeps release 1.0's figures.
+One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/` empty, ran on 2026-12-26 from 18:55 to 23:35 UTC and ended `6 passed, 2 failed` (`top_signoff own_checks_signoff`) (`runs/release_1_1_run_1.rst`, runs rel_slice_release_1_1 and rel_top_release_1_1). The partition rebuilt every stage's database byte for byte as in rel_slice_clock_1 and passed sign-off (SIGNOFF PASS, 28 checks, lock included), so the partition's figures in the table above are also the release run's. The top routed with no marker after detailed routing and after the ECO, and failed sign-off on `clocks` alone besides the M4.W.3 `tool:` row (374 markers): three registers of the `clk_reg` tree saw up to 62.3 ps of clock slew at TT, behind a leaf buffer that the tree builder had placed 70.7 um from them. Its other figures: setup +9.1 ps and hold +5.6 ps at FF (a scan input between two of the top's registers), partitions' clock pins at 340.6 ps at SS, insertion 637 ps and skew 283 ps, 17,744 placed cells and 2,034.2 um2 of cells with 1,435 hold buffers, block cell area 39,070 um2 (-1,096 against 1.0), full-load power 394.7 mW, drop 1.57% and 1.50%. The own checks that read only layouts and netlists passed beside the top's sign-off; those that read the sign-off runs were not run. The run's figures were written into the clone's `runs/signoff.csv` but are not committed, so that file keeps release 1.0's figures.
 
 Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um from its farthest register to the middle of its registers, in the tree stage before balancing. On the release run's placed top it moved that leaf alone; the trial's routing and sign-off are recorded in `runs/release_1_1_run_1.rst` once they end.
 

@@ -125,3 +125,30 @@ What was not run
 ----------------
 
 ``own_checks_signoff`` (flat timing, the power ratios, the total drop and the M4.W.3 markers on macro pins) was not run by ``make signoff``, since the top's sign-off failed. We ran ``make own-checks-signoff`` on the same clone afterwards, as a command of its own; its results are in section Own checks on the sign-off runs. ``make handoff`` built its 65 files; its manifest names the commit as ``15c0bb3 (dirty)``, since the recording sign-off runs had written their figures into the clone's ``runs/signoff.csv``. Its power reports passed the ratios (partition 7.2% idle and 38.6% report-only, top 11.2% and 39.6%, as in rel_top_clock_1) and the drop (2.36% VDD, 2.27% VSS at 1.25 times full load). The own checks that read only layouts and netlists passed in the run: scan shift through the eight chains of both levels, the four-state reset, the clock edges, the Vt share and utilization (15.5% and 5.4% SLVT), the views' derates, memory BIST on the final netlists and the clock branches stopping.
+
+Own checks on the sign-off runs
+-------------------------------
+
+``make own-checks-signoff`` on the clone after the run, from 23:36 to 00:12, ended ``own checks failed: none``::
+
+    PASS rel_slice idle cells / full-load cells 7.2%, the specification's limit 15%
+    PASS rel_slice report-only / full load, macros included, 38.6%, the specification's limit 45%
+    PASS rel_top idle cells / full-load cells 11.2%, the specification's limit 15%
+    PASS rel_top report-only / full load, macros included, 39.6%, the specification's limit 45%
+    clock func SS: clk_core insertion 298.9 to 715.5 ps, skew 416.7 ps, rising edges, flat
+    edge func SS: inputs setup 21.3 ps (sl0_tagr_scope[111] to u_slice0/u_walker.g_entry[3].mask[54]_reg/D)
+    edge func SS: outputs setup 312.1 ps (u_slice4/wb_valid_reg/QN to sl4_wb_valid)
+    PASS func SS: setup WNS 6.0 ps, hold WNS 43.2 ps
+    PASS capture SS: setup WNS 6.6 ps, hold WNS 43.2 ps
+    edge func FF: inputs hold 8.1 ps (sl4_tagr_dirty[60] to u_slice4/u_walker.g_entry[0].mask[60]_reg/D)
+    edge func FF: outputs hold 40.7 ps (u_slice0/wb_data[207]_reg/QN to sl0_wb_data[207])
+    PASS func FF: setup WNS 178.7 ps, hold WNS 5.6 ps
+    PASS shift FF: setup WNS 4597.1 ps, hold WNS 8.3 ps
+    PASS capture FF: setup WNS 116.2 ps, hold WNS 5.6 ps
+    PASS bist FF: setup WNS 178.7 ps, hold WNS 5.6 ps
+    PASS VDD: 1.25 x (1.565% top + 0.323% partition) = 2.36% of the supply, the specification's limit 3.0%
+    PASS VSS: 1.25 x (1.498% top + 0.316% partition) = 2.27% of the supply, the specification's limit 3.0%
+    PASS all 374 M4.W.3 markers lie on M4 supply pins of the partitions' macros
+
+Flat timing passes in every mode at both corners, but two targets of release 1.1 are missed on this layout: hold at FF is +5.6 ps in func, capture and bist (the top's own scan input above, which the top's sign-off reads the same), against at least 10 ps, and the slice-edge inputs hold by +8.1 ps at FF, against +11.4 ps in rel_top_clock_1. The slice-edge inputs keep +21.3 ps of setup at SS (at least 10 wanted; +28.9 ps in rel_top_clock_1). The setup WNS of 6.0 ps at SS lies at a lockup latch of the top's scan chains, which borrows. The sinks of both levels spread from 298.9 to 715.5 ps at SS (440.2 to 1,079.2 ps in release 1.0).
+

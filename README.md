@@ -58,8 +58,8 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage; a trial of it on the release run's placed top had reached detailed routing when this README was written, and has no sign-off yet. The release run's own checks on the sign-off runs (flat timing, power ratios, total drop, M4.W.3 markers) were not run, since the top's sign-off failed.
-* Targets of release 1.1 missed so far: the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (worse than 1.0's in the first build; not measured in the release run). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels (`runs/leaf_rvt.rst`).
+* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage; a trial of it on the release run's placed top had reached detailed routing when this README was written, and has no sign-off yet. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
+* Targets of release 1.1 missed so far: flat hold at FF (+5.6 ps in the release run, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (worse than 1.0's in the first build; not measured in the release run). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels (`runs/leaf_rvt.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
@@ -108,7 +108,7 @@ The top's `record` check fails because its cell area moved by more than the 2% t
 
 ### First release run of 1.1
 
-One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/` empty, ran on 2026-12-26 from 18:55 to 23:35 UTC and ended `6 passed, 2 failed` (`top_signoff own_checks_signoff`) (`runs/release_1_1_run_1.rst`, runs rel_slice_release_1_1 and rel_top_release_1_1). The partition rebuilt every stage's database byte for byte as in rel_slice_clock_1 and passed sign-off (SIGNOFF PASS, 28 checks, lock included), so the partition's figures in the table above are also the release run's. The top routed with no marker after detailed routing and after the ECO, and failed sign-off on `clocks` alone besides the M4.W.3 `tool:` row (374 markers): three registers of the `clk_reg` tree saw up to 62.3 ps of clock slew at TT, behind a leaf buffer that the tree builder had placed 70.7 um from them. Its other figures: setup +9.1 ps and hold +5.6 ps at FF (a scan input between two of the top's registers), partitions' clock pins at 340.6 ps at SS, insertion 637 ps and skew 283 ps, 17,744 placed cells and 2,034.2 um2 of cells with 1,435 hold buffers, block cell area 39,070 um2 (-1,096 against 1.0), full-load power 394.7 mW, drop 1.57% and 1.50%. The own checks that read only layouts and netlists passed beside the top's sign-off; those that read the sign-off runs were not run. The run's figures were written into the clone's `runs/signoff.csv` but are not committed, so that file keeps release 1.0's figures.
+One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/` empty, ran on 2026-12-26 from 18:55 to 23:35 UTC and ended `6 passed, 2 failed` (`top_signoff own_checks_signoff`) (`runs/release_1_1_run_1.rst`, runs rel_slice_release_1_1 and rel_top_release_1_1). The partition rebuilt every stage's database byte for byte as in rel_slice_clock_1 and passed sign-off (SIGNOFF PASS, 28 checks, lock included), so the partition's figures in the table above are also the release run's. The top routed with no marker after detailed routing and after the ECO, and failed sign-off on `clocks` alone besides the M4.W.3 `tool:` row (374 markers): three registers of the `clk_reg` tree saw up to 62.3 ps of clock slew at TT, behind a leaf buffer that the tree builder had placed 70.7 um from them. Its other figures: setup +9.1 ps and hold +5.6 ps at FF (a scan input between two of the top's registers), partitions' clock pins at 340.6 ps at SS, insertion 637 ps and skew 283 ps, 17,744 placed cells and 2,034.2 um2 of cells with 1,435 hold buffers, block cell area 39,070 um2 (-1,096 against 1.0), full-load power 394.7 mW, drop 1.57% and 1.50%. The own checks that read only layouts and netlists passed beside the top's sign-off; those that read the sign-off runs, run on the clone afterwards as `make own-checks-signoff`, passed too. Flat timing there reads hold +5.6 ps at FF in func, capture and bist, on the same top scan input as the top's sign-off, and +8.1 ps at the slice-edge inputs, both under the 10 ps wanted; setup at the slice-edge inputs is +21.3 ps at SS. The power ratios are those of the first build (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0), and the total drop is 2.36% and 2.27%. The run's figures were written into the clone's `runs/signoff.csv` but are not committed, so that file keeps release 1.0's figures.
 
 Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um from its farthest register to the middle of its registers, in the tree stage before balancing. On the release run's placed top it moved that leaf alone; the trial's routing and sign-off are recorded in `runs/release_1_1_run_1.rst` once they end.
 

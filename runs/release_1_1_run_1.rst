@@ -121,6 +121,8 @@ The cause is one leaf of the ``clk_reg`` tree. We read the net on the final data
 
 The top's hold at FF fell from +13.0 to +5.6 ps, on a scan input between two of the top's own registers (``s_axil_rdata[13]_reg`` into ``core_read_data[13]_reg/SI``); the flow's own final report read +5.6 ps at FF as well, so the top's hold repair, with its 25 ps margin in the tree and global route stages, left it there after routing. The top's tree stage and hold repair gave another layout than rel_top_clock_1's, since the top's grid changed between them (two cuts a rail stack, commit ``bbe899c``).
 
+The routed top is drawn in ``rel_top_release_1_1_run_1_routed.png`` (``make top-image-routed`` on the run's final database, after the run).
+
 What was not run
 ----------------
 

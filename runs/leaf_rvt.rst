@@ -94,4 +94,17 @@ Commit ``389515b`` on branch ``leaf_rvt``. A leaf whose clock pins would see mor
     slack leaves in RVT ff: setup 320.1 ps (tns 0.0), hold -0.4 ps (tns -0.4)
     eco: 200 of 200 hold endpoints under 15 ps mended ahead of repair
 
-Its ECO was stopped twice by the machine's memory limit during detailed routing, once with the release run's top ECO beside it, and once after we had marked the trial's processes as the ones to stop first. Its third run is in section Result below, if it finished.
+Its ECO was stopped twice by the machine's memory limit during detailed routing, once with the release run's top ECO beside it, and once after we had marked the trial's processes as the ones to stop first. The third run ended::
+
+    eco: 200 of 200 hold endpoints under 15 ps mended ahead of repair
+    [INFO RSZ-0046] Found 158 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 160 hold buffers.
+    eco: 0 nets unrouted, 0 router markers
+    slack eco ss: setup 19.7 ps (tns 0.0), hold 48.6 ps (tns 0.0)
+    slack eco ff: setup 319.3 ps (tns 0.0), hold 12.4 ps (tns 0.0)
+
+Sign-off's ``slack`` passed, and ``electrical`` failed on one delay cell that the mending put in::
+
+    fail slew/func/SS: 1 pins over; worst hold_mend7682/Y 0.3474 ns (at most 0.32)
+
+The mending places each delay cell at its endpoint's instance origin. For a macro's data input that is the macro's corner, up to tens of um from the pin, so the delay cell drives a long wire; trial 1 already had one such cell at 318.1 ps. The cell belongs at the pin. The rest of this sign-off run had not ended when this record was written.

@@ -107,4 +107,36 @@ Sign-off's ``slack`` passed, and ``electrical`` failed on one delay cell that th
 
     fail slew/func/SS: 1 pins over; worst hold_mend7682/Y 0.3474 ns (at most 0.32)
 
-The mending places each delay cell at its endpoint's instance origin. For a macro's data input that is the macro's corner, up to tens of um from the pin, so the delay cell drives a long wire; trial 1 already had one such cell at 318.1 ps. The cell belongs at the pin. The rest of this sign-off run had not ended when this record was written.
+The mending places each delay cell at its endpoint's instance origin. For a macro's data input that is the macro's corner, up to tens of um from the pin, so the delay cell drives a long wire; trial 1 already had one such cell at 318.1 ps. The cell belongs at the pin (commit ``b363b4c`` on the branch, not built). The run ended::
+
+    SIGNOFF FAIL rel_slice (not signed off): 28 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.1 run (= rel_slice_clock_1)
+     - Trial 1
+     - Trial 2
+   * - Hold at FF, setup at SS
+     - +9.7 ps, +13.7 ps
+     - +7.8 ps, +19.7 ps
+     - +12.4 ps (``u_bank1.u_macro/addr_in[5]``), +14.1 ps
+   * - Insertion and skew at SS
+     - 276.2 ps, 77.5 ps
+     - 288.3 ps, 77.3 ps
+     - 288.1 ps, 94.0 ps
+   * - Clock-pin slew at TT
+     - 52.3 ps
+     - 61.8 ps (over 60)
+     - 50.4 ps
+   * - Full-load power, clock power
+     - 48.6 mW, 3.81 mW
+     - 47.9 mW, 3.09 mW
+     - 47.9 mW, 3.09 mW
+   * - Placed cells, cell area, hold cells
+     - 30,680, 4,629.5 um2, 3,276
+     - 30,813, 4,636.8 um2, 3,409
+     - 31,029, 4,656.3 um2, 3,625
+
+Trial 2 meets the partition's 10 ps of hold at FF and keeps its clock pins under the slew limit, at 0.70 mW less than the release run's partition. Its skew at SS, 94.0 ps, is 2 ps over release 1.0's 92 ps, which the one SLVT leaf among RVT ones explains at least in part (not traced). No top was built on it.

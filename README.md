@@ -114,7 +114,7 @@ Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um fro
 
 ### Leaf clock buffers in RVT (branch `leaf_rvt`, not in main)
 
-The SLVT clock cells cost about 1 mW a partition, almost all of it in the 577 leaf buffers (`runs/leaf_rvt.rst`). Trial 1 swapped the partition's leaves to RVT in its ECO stage, gave each hold endpoint under the ECO's margin a delay cell of its own before the repair, and balanced the top's registers to the views' mean register (design review C5). The partition's power fell from 48.6 to 47.9 mW and the top's from 394.7 to 389.2 mW, still 0.3 mW above release 1.0. Both levels failed sign-off on clock-pin slew at TT (the partition at one register, 61.8 ps; the top at the `clk_reg` leaf above, 74.4 ps), and the partition's hold at FF came to +7.8 ps at a writeback macro's data input. Trial 2 keeps a leaf in SLVT where RVT would pass 65 ps at its clock pins at SS and raises the ECO's hold margin to 15 ps. Its ECO ended with no router marker and +12.4 ps of hold at FF in our extraction, and its sign-off failed `electrical` on one delay cell of the mending (347 ps of slew at SS, limit 320), placed at a macro's corner rather than at its pin; the rest of that sign-off run had not ended when this README was written.
+The SLVT clock cells cost about 1 mW a partition, almost all of it in the 577 leaf buffers (`runs/leaf_rvt.rst`). Trial 1 swapped the partition's leaves to RVT in its ECO stage, gave each hold endpoint under the ECO's margin a delay cell of its own before the repair, and balanced the top's registers to the views' mean register (design review C5). The partition's power fell from 48.6 to 47.9 mW and the top's from 394.7 to 389.2 mW, still 0.3 mW above release 1.0. Both levels failed sign-off on clock-pin slew at TT (the partition at one register, 61.8 ps; the top at the `clk_reg` leaf above, 74.4 ps), and the partition's hold at FF came to +7.8 ps at a writeback macro's data input. Trial 2 keeps a leaf in SLVT where RVT would pass 65 ps at its clock pins at SS and raises the ECO's hold margin to 15 ps. Its sign-off failed `electrical` alone, on one delay cell of the mending (347 ps of slew at SS, limit 320), placed at a macro's corner rather than at its pin, which commit `b363b4c` on the branch corrects (not built). Otherwise it meets the partition's targets: hold +12.4 ps at FF, setup +14.1 ps, clock-pin slew 50.4 ps at TT, 47.9 mW at full load (48.6 in the release run), insertion 288.1 ps; its skew at SS, 94.0 ps, is 2 ps over 1.0's. No top was built on it.
 
 ## Release 1.0
 

@@ -65,7 +65,7 @@ Sign-off failed on the slew at three register clock pins at TT, besides the M4.W
             fail rule/M4.W.3: 374 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
     SIGNOFF FAIL rel_top (not signed off): 27 passed; failed: clocks; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
-The cause is one leaf of the ``clk_reg`` tree. We read the net on the final database with sign-off's TT parasitics: ``clknet_4_8__leaf_clk_reg`` runs from ``clkbuf_4_8__f_clk_reg`` at x = 843 um to its five registers at x = 772 to 795 um, 12.2 fF of wire, and the buffer's own output edge of 1.5 ps reaches ``exact_request[0]_reg/CLK`` at 62.3 ps (81 ps at SS). The tree builder placed that leaf on its own grid, 70.7 um from its farthest register, in the tree stage of this run, and 69.8 um in rel_top_clock_1, where the routed wire gave 42.5 ps; it gave 57.8 ps in release 1.0 and 74.4 ps in trial 1 of ``runs/leaf_rvt.rst``. Every other leaf of the top lies within 28 um of its registers. The top's ECO repairs slew on signal nets only. Commit ``a7beb06`` moves any leaf that lies more than 30 um from its farthest register to the middle of its registers in the top's tree stage, ahead of balancing and legalization; in a trial on this run's placed top the stage moved this one leaf and no other (``cts: clkbuf_4_8__f_clk_reg moved to its 5 registers, 70.9 um from the farthest before``). That trial is recorded below when it has finished.
+The cause is one leaf of the ``clk_reg`` tree. We read the net on the final database with sign-off's TT parasitics: ``clknet_4_8__leaf_clk_reg`` runs from ``clkbuf_4_8__f_clk_reg`` at x = 843 um to its five registers at x = 772 to 795 um, 12.2 fF of wire, and the buffer's own output edge of 1.5 ps reaches ``exact_request[0]_reg/CLK`` at 62.3 ps (81 ps at SS). The tree builder placed that leaf on its own grid, 70.7 um from its farthest register, in the tree stage of this run, and 69.8 um in rel_top_clock_1, where the routed wire gave 42.5 ps; it gave 57.8 ps in release 1.0 and 74.4 ps in trial 1 of ``runs/leaf_rvt.rst``. Every other leaf of the top lies within 28 um of its registers. The top's ECO repairs slew on signal nets only. Commit ``a7beb06`` moves any leaf that lies more than 30 um from its farthest register to the middle of its registers in the top's tree stage, ahead of balancing and legalization; in a trial on this run's placed top the stage moved this one leaf and no other (``cts: clkbuf_4_8__f_clk_reg moved to its 5 registers, 70.9 um from the farthest before``). That trial is recorded in section Trial of the leaf move.
 
 .. list-table::
    :header-rows: 1
@@ -153,4 +153,18 @@ Own checks on the sign-off runs
     PASS all 374 M4.W.3 markers lie on M4 supply pins of the partitions' macros
 
 Flat timing passes in every mode at both corners, but two targets of release 1.1 are missed on this layout: hold at FF is +5.6 ps in func, capture and bist (the top's own scan input above, which the top's sign-off reads the same), against at least 10 ps, and the slice-edge inputs hold by +8.1 ps at FF, against +11.4 ps in rel_top_clock_1. The slice-edge inputs keep +21.3 ps of setup at SS (at least 10 wanted; +28.9 ps in rel_top_clock_1). The setup WNS of 6.0 ps at SS lies at a lockup latch of the top's scan chains, which borrows. The sinks of both levels spread from 298.9 to 715.5 ps at SS (440.2 to 1,079.2 ps in release 1.0).
+
+Trial of the leaf move
+----------------------
+
+Commit ``a7beb06`` on a copy of this run's top through its detailed placement (trial rel_top_leafpos_1, cores shared with the other trials). The tree stage moved the one leaf, and its balancing report matched this run's to the tenth of a ps except in the ``reg`` and ``shift`` groups (680.4 and 598.2 ps against 679.4 and 597.2). Both routing stages ended with no marker. The final database's own report then read the register groups far apart at SS and a hold miss at FF::
+
+    skew: SS partition clock pins 326.3 ps, view latency 257.2 ps, core0 605.0, core1 562.6, stage0 605.1, stage1 584.0, reg 640.4, shift 613.0
+    slack FF: setup 114.0 ps (tns 0.0), hold -3.7 ps (tns -21.8)
+
+against this run's::
+
+    skew: SS partition clock pins 340.6 ps, view latency 257.2 ps, core0 601.2, core1 606.2, stage0 601.4, stage1 612.3, reg 637.1, shift 607.9
+
+The worst hold path runs from ``release_count[27]_reg`` on the ``core1`` group (387.9 ps at FF) into the scan input of ``exact_request[5]_reg`` on the ``shift`` group (423.7 ps). From one estimate at the tree stage, the routed ``core1`` group came out 44 ps apart in two routes, and the partitions' clock pins 14 ps apart. So the top's balance, made on the placement estimate, does not hold through routing, and the top's ECO repairs setup and slew but not hold. That, more than the one leaf, is what the next release run depends on: the register groups need balancing again, and hold repair at FF, on the routed and extracted top.
 

@@ -58,7 +58,7 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage; a trial of it on the release run's placed top had reached detailed routing when this README was written, and has no sign-off yet. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
+* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. A trial of it on the release run's placed top routed clean, but its register groups came out of routing up to 44 ps from where the same tree stage estimate put them in the release run, and its final report reads -3.7 ps of hold at FF (`runs/release_1_1_run_1.rst`, section Trial of the leaf move). The top is balanced on the placement estimate and its ECO does not repair hold, so its hold and slew depend on the route; rebalancing and hold repair on the routed, extracted top are the next work, before the next release run. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
 * Targets of release 1.1 missed so far: flat hold at FF (+5.6 ps in the release run, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top in the release run, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels (`runs/leaf_rvt.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 

@@ -166,5 +166,11 @@ against this run's::
 
     skew: SS partition clock pins 340.6 ps, view latency 257.2 ps, core0 601.2, core1 606.2, stage0 601.4, stage1 612.3, reg 637.1, shift 607.9
 
-The worst hold path runs from ``release_count[27]_reg`` on the ``core1`` group (387.9 ps at FF) into the scan input of ``exact_request[5]_reg`` on the ``shift`` group (423.7 ps). From one estimate at the tree stage, the routed ``core1`` group came out 44 ps apart in two routes, and the partitions' clock pins 14 ps apart. So the top's balance, made on the placement estimate, does not hold through routing, and the top's ECO repairs setup and slew but not hold. That, more than the one leaf, is what the next release run depends on: the register groups need balancing again, and hold repair at FF, on the routed and extracted top.
+The worst hold path runs from ``release_count[27]_reg`` on the ``core1`` group (387.9 ps at FF) into the scan input of ``exact_request[5]_reg`` on the ``shift`` group (423.7 ps). From one estimate at the tree stage, the routed ``core1`` group came out 44 ps apart in two routes, and the partitions' clock pins 14 ps apart. So the top's balance, made on the placement estimate, does not hold through routing, and the top's ECO repairs setup and slew but not hold. Its sign-off (``make top-signoff`` on the trial) confirmed the hold miss::
+
+    FAIL  slack        56 of 60 items passed, 195 s
+            fail hold/func/FF: -0.008832 ns (at least 0), rel_scope[5] to u_release.entry_scope[0][5]_reg/D; 217 of 7523 endpoints miss, by 0.7024 ns in all
+            fail hold/shift/FF: -0.003731 ns (at least 0), release_count[27]_reg/QN to exact_request[5]_reg/SI; 13 of 7523 endpoints miss, by 0.02177 ns in all
+
+The inputs into the early ``core1`` group miss hold by up to 8.8 ps at FF. That, more than the one leaf, is what the next release run depends on: the register groups need balancing again, and hold repair at FF, on the routed and extracted top.
 

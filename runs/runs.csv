@@ -33,4 +33,4 @@ rel_top_release_1_1,2026-12-26,15c0bb3,top,6_final,9.1,0,5.6,0,374,2034.2,86.4,"
 rel_slice_leaf_1,2026-12-26,8d915de,partition,6_final,19.7,0,7.8,0,0,4636.8,54.1,"trial on branch leaf_rvt from rel_slice_clock_1's detailed route: leaf clock buffers in RVT in the ECO, hold endpoints under 12 ps mended before repair; SIGNOFF FAIL on clocks (one clock pin 61.8 ps at TT); power 47.9 mW (48.6), clock power 3.09 mW (3.81); insertion 288.3 ps; hold 7.8 ps at a writeback macro input"
 rel_top_leaf_1,2026-12-26,89f5b90,top,6_final,0.0,0,6.6,0,366,2010.6,86.4,"trial on branch leaf_rvt on rel_slice_leaf_1, registers balanced to the views' mean register: SIGNOFF FAIL on clocks (74.4 ps at exact_request[0]_reg/CLK, 5 pins over) and levels besides the M4.W.3 tool row; power 389.2 mW; setup 0.0 ps is lockup latch borrowing; 0 router markers after detailed route and ECO"
 rel_slice_leaf_2,2026-12-27,389515b,partition,6_final,14.1,0,12.4,0,0,4656.3,54.2,"trial 2 on branch leaf_rvt from rel_slice_clock_1's detailed route: RVT leaves except one kept SLVT for slew, ECO hold margin 15 ps; SIGNOFF FAIL on electrical alone (a mended delay cell at a macro's corner, 347 ps slew at SS); hold 12.4 ps; clock-pin slew 50.4 ps; power 47.9 mW; skew 94.0 ps"
-rel_top_leafpos_1,2026-12-27,a7beb06,top,6_final,2.2,0,-3.7,0,,,,"trial of the leaf move on the release run's placed top (flow's final report, not sign-off): the clk_reg leaf moved to its registers; 0 router markers after detailed route and ECO; register groups at SS 562.6 to 640.4 ps against 601.2 to 637.1 in the release run from the same tree-stage estimate; hold -3.7 ps at FF (core1 group into a shift-group scan input)"
+rel_top_leafpos_1,2026-12-27,a7beb06,top,6_final,2.2,0,-8.8,0,,,,"trial of the leaf move on the release run's placed top: sign-off slack FAILS hold at FF (-8.8 ps, 217 endpoints; the rest of the run not read); setup from the flow's final report: the clk_reg leaf moved to its registers; 0 router markers after detailed route and ECO; register groups at SS 562.6 to 640.4 ps against 601.2 to 637.1 in the release run from the same tree-stage estimate; hold -3.7 ps at FF (core1 group into a shift-group scan input)"

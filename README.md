@@ -58,13 +58,13 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. A trial of it on the release run's placed top routed clean, but its register groups came out of routing up to 44 ps from where the same tree stage estimate put them in the release run, and its final report reads -3.7 ps of hold at FF (`runs/release_1_1_run_1.rst`, section Trial of the leaf move). The top is balanced on the placement estimate and its ECO does not repair hold, so its hold and slew depend on the route; rebalancing and hold repair on the routed, extracted top are the next work, before the next release run. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
+* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. A trial of it on the release run's placed top routed clean, but its register groups came out of routing up to 44 ps from where the same tree stage estimate put them in the release run, and its sign-off fails hold at FF (-8.8 ps at 217 endpoints, inputs into the early `core1` group; `runs/release_1_1_run_1.rst`, section Trial of the leaf move). The top is balanced on the placement estimate and its ECO does not repair hold, so its hold and slew depend on the route; rebalancing and hold repair on the routed, extracted top are the next work, before the next release run. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
 * Targets of release 1.1 missed so far: flat hold at FF (+5.6 ps in the release run, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top in the release run, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels; the second, built to the partition only, met the partition's hold (+12.4 ps) and slew and failed sign-off only on one delay cell of its hold mending, at 47.9 mW (`runs/leaf_rvt.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
-* The top's register groups are balanced on the placement estimate, and routing moves them: from one tree-stage estimate, two routes of the top put the `core1` group at 606.2 and 562.6 ps at SS (release run and the trial of the leaf move). The top's ECO repairs setup and slew, not hold, so the top's hold at FF follows the route (+13.0, +5.6 and -3.7 ps in three builds of one flow).
+* The top's register groups are balanced on the placement estimate, and routing moves them: from one tree-stage estimate, two routes of the top put the `core1` group at 606.2 and 562.6 ps at SS (release run and the trial of the leaf move). The top's ECO repairs setup and slew, not hold, so the top's hold at FF follows the route (sign-off +13.0, +5.6 and -8.8 ps in three builds of one flow).
 * The partition's ECO times its hold repair on global-route estimates once global routing is open for it: in rel_slice_clock_1 it ended its round at +12.4 ps while a path of +5.3 ps on the extracted parasitics came out of the routed ECO untouched at +5.6 ps. Branch `leaf_rvt` mends such endpoints on the extracted parasitics before the repair.
 * Release 1.0 does not reach its verdict on every rebuild. A clean `make signoff` of commit `ed31e1a` (the flow of `1c5a831`) from a fresh clone on another machine took 6 h 2 min and ended `4 passed, 3 failed` (`top_signoff own_checks handoff`). The partition passed sign-off (29 checks) with another layout than release 1.0's: setup +12.9 ps at SS against +26.7, hold +6.5 ps, 31,244 placed cells against 31,256, from the same synthesized netlist. The top failed sign-off on one router marker that the ECO stage's re-route had left (`rules/Metal_Spacing/M3`, VSS against a signal net at 958.977, 117.156 um) besides the M4.W.3 `tool:` row, although the first detailed route had ended with none. The own power check could not read the top's idle waveform, which holds a real-valued variable of the bench (`Error: power.tcl, 51 stoll` in `read_vcd`), so `make handoff` stopped too. Flat hold at FF came to 3.0 ps (`sl2_rpt_valid` into `u_slice2/sts_idle_reg`). In that rebuild's hand-off, one top flop is on no scan chain, the clock divider `u_clock_reset.reg_clock_divider_reg`, which the plan keeps off the chains on purpose (section Clocks and modes). On this machine two builds of that flow first part at the clock tree stage of the partition: `optimize_mirroring` gave two stacked delay cells other orientations in two runs of one database, with every reported figure the same, and from there the global and detailed routes differ. Every routing stage and both ECO stages now stop on a router marker or an open net (`flow/route_check.tcl`).
 * In release 1.0 the slice-edge inputs of the top are paid for with hold buffers (the flow at the head of main has no lead). The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.

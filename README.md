@@ -6,7 +6,7 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 The top as routed in the release run rel_top_release_1_0 (1,718 x 129 um, the eight partitions below the strip of the top's own logic), drawn by `make top-image-routed`.
 
-**Status: released as 1.0, not signed off; release 1.1 in work.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels and has no register lead (section Release 1.1 in work, with the figures of its first build from commit `04a0a55`). Release 1.1's release run has not been made. Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
+**Status: released as 1.0, not signed off; release 1.1 in work, its first release run failed.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels and has no register lead. Release 1.1's first release run, one `make signoff RECORD=1` from a fresh clone of commit `15c0bb3` with `build/` empty, passed the partition's sign-off and failed the top's on the clock-pin slew at TT (62.3 ps at three registers of the `clk_reg` tree, limit 60), so release 1.1 was not made (section Release 1.1 in work, `runs/release_1_1_run_1.rst`). Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
 
 * `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner (its lock check, which had nothing to compare inside the run, passed when run on its own afterwards).
 * `rel_top` (run rel_top_release_1_0, on the eight partitions of the same run) ends in **SIGNOFF OPEN**, with 28 checks passing. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row in `signoff/pending`, and the own check `make own-nested-macro-pins` stands in for it. Only SIGNOFF PASS is signed off, so the block as a whole is not.
@@ -58,12 +58,14 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-* Release 1.1's release run, one `make signoff RECORD=1` from a fresh clone with `build/` empty, has not been made. The flow at the head of main has been built once (section Release 1.1 in work). The grid change of commit `bbe899c` was built in a trial of the top through its final database, where sign-off's grid, routing, drop and timing checks passed and one pin was 5.6 ps over the slew limit; the ECO's slew margin was raised after that and has not been built.
-* Two targets of release 1.1 were missed in its first build: the partition's own hold at FF (+9.7 ps against 10 ps) and the top's full-load power and power ratios, which rose with the SLVT clock cells (section Release 1.1 in work).
+* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. A trial of it on the release run's placed top routed clean, but its register groups came out of routing up to 44 ps from where the same tree stage estimate put them in the release run, and its sign-off fails hold at FF (-8.8 ps at 217 endpoints, inputs into the early `core1` group; `runs/release_1_1_run_1.rst`, section Trial of the leaf move). The top is balanced on the placement estimate and its ECO does not repair hold, so its hold and slew depend on the route; rebalancing and hold repair on the routed, extracted top are the next work, before the next release run. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
+* Targets of release 1.1 missed so far: flat hold at FF (+5.6 ps in the release run, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top in the release run, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels; the second, built to the partition only, met the partition's hold (+12.4 ps) and slew and failed sign-off only on one delay cell of its hold mending, at 47.9 mW (`runs/leaf_rvt.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
+* The top's register groups are balanced on the placement estimate, and routing moves them: from one tree-stage estimate, two routes of the top put the `core1` group at 606.2 and 562.6 ps at SS (release run and the trial of the leaf move). The top's ECO repairs setup and slew, not hold, so the top's hold at FF follows the route (sign-off +13.0, +5.6 and -8.8 ps in three builds of one flow).
+* The partition's ECO times its hold repair on global-route estimates once global routing is open for it: in rel_slice_clock_1 it ended its round at +12.4 ps while a path of +5.3 ps on the extracted parasitics came out of the routed ECO untouched at +5.6 ps. Branch `leaf_rvt` mends such endpoints on the extracted parasitics before the repair.
 * Release 1.0 does not reach its verdict on every rebuild. A clean `make signoff` of commit `ed31e1a` (the flow of `1c5a831`) from a fresh clone on another machine took 6 h 2 min and ended `4 passed, 3 failed` (`top_signoff own_checks handoff`). The partition passed sign-off (29 checks) with another layout than release 1.0's: setup +12.9 ps at SS against +26.7, hold +6.5 ps, 31,244 placed cells against 31,256, from the same synthesized netlist. The top failed sign-off on one router marker that the ECO stage's re-route had left (`rules/Metal_Spacing/M3`, VSS against a signal net at 958.977, 117.156 um) besides the M4.W.3 `tool:` row, although the first detailed route had ended with none. The own power check could not read the top's idle waveform, which holds a real-valued variable of the bench (`Error: power.tcl, 51 stoll` in `read_vcd`), so `make handoff` stopped too. Flat hold at FF came to 3.0 ps (`sl2_rpt_valid` into `u_slice2/sts_idle_reg`). In that rebuild's hand-off, one top flop is on no scan chain, the clock divider `u_clock_reset.reg_clock_divider_reg`, which the plan keeps off the chains on purpose (section Clocks and modes). On this machine two builds of that flow first part at the clock tree stage of the partition: `optimize_mirroring` gave two stacked delay cells other orientations in two runs of one database, with every reported figure the same, and from there the global and detailed routes differ. Every routing stage and both ECO stages now stop on a router marker or an open net (`flow/route_check.tcl`).
 * In release 1.0 the slice-edge inputs of the top are paid for with hold buffers (the flow at the head of main has no lead). The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.
 * Release 1.0's flow does not repeat exactly: the same flow on the same partition read -41.4, -41.3 and -28.1 ps of setup after the top's detailed routing in three runs (rel_top_route_9, rel_top_route_10 and the release run), and the clock-pin slew at TT came to 38.7 and 57.8 ps (limit 60). The first stage that parts is the clock tree stage, whose `optimize_mirroring` flipped two stacked delay cells in one run of a database and not in another (`runs/rebuild_1_0.rst`). The flow at the head of main leaves mirroring out of the tree stages; its tree stage and its partition's detailed routing each gave the same database twice on this machine, and each stage's digest stands in the make log. The ECO stages and the whole top were not run twice.
@@ -89,7 +91,7 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave t
 | Partition hold at FF (sign-off) | at least 10 ps | +6.5 ps | +9.7 ps (missed, see below) |
 | Partition setup at SS (sign-off) | at least 0 | +26.7 ps | +13.7 ps |
 | Partitions' clock pins at SS (top, extracted) | about 420 ps or less | 526 ps | 328.8 ps |
-| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead set; 14 ps early at SS, since the view's midpoint latency fell 19 ps short of the partition's mean (design review C5) |
+| Top's registers against the partitions' mean register | no lead | 40 ps lead | no lead set; about 3 ps early at SS, the views' midpoint latency against the registers' mean timed as the views are (design review C5; sign-off's 276.2 ps counts from the clock port's driving cell) |
 | Top's placed cells and cell area | about 19,000 or fewer, about 2,150 um2 or less | 25,848, 2,631.5 um2 | 17,590, 2,023.6 um2 |
 | Top's `BUFx2` cells, hold buffers put in by the flow | | 16,357, 9,542 | 8,681, 1,288 |
 | Cell area of the block (eight partitions and the top) | at least 400 um2 less than 1.0 | 40,166 um2 | 39,060 um2 (-1,106) |
@@ -104,7 +106,17 @@ The first build of that flow, runs rel_slice_clock_1 and rel_top_clock_1, gave t
 | Router markers after each detailed route and ECO | none | not checked | none at either level |
 | Sign-off verdict | partition PASS, top OPEN on the M4.W.3 `tool:` row alone | PASS, OPEN | PASS; FAIL on `record` alone besides the M4.W.3 row |
 
-The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. A review of the change (design review, section Review of the shorter clock trees) found that the hold budget needs a budget for the pins at FF too, that the outputs and north ports carry no share of the derates, and that 14 ps of lead remain; the first build passes flat timing at every port regardless, and the fixes are for the next build. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. The next attempt keeps SLVT on the upper levels of both trees, where the delay adds up, and puts RVT or LVT on the leaf buffers, where most of the clock power is.
+The top's `record` check fails because its cell area moved by more than the 2% that the check allows against release 1.0's recorded 2,631.5 um2. A release run records its figures and does not compare them, so this is expected of a build that is not one. A review of the change (design review, section Review of the shorter clock trees) found that the hold budget needs a budget for the pins at FF too, that the outputs and north ports carry no share of the derates, and that 14 ps of lead remain; the first build passes flat timing at every port regardless, and the fixes are for the next build. Two targets are missed in this build. The partition's hold at FF is 0.3 ps under 10 ps, on `rst_n` into the banks' reset registers. That is a north input with a minimum budget of 0, which at the top comes from a register stage through several hundred um of wire. The top's full-load power rose by 5.7 mW, since sign-off's power of each partition rose from 47.8 to 48.6 mW, all of it in standard cells (7.28 to 8.08 mW). The SLVT clock cells account for it: on the same waveform and parasitics, the partition's 763 clock cells draw 3.81 mW as built and 2.93 mW with their masters swapped to RVT, 0.89 mW a partition or 7.1 mW for eight, while the top's own cells fell by 0.7 mW with its hold buffers. The same clock cells raise the idle and report-only ratios, which stay inside the specification's limits but are worse than 1.0's. Keeping SLVT on the upper levels of the trees, where the delay adds up, and RVT on the leaf buffers, where most of the clock power is, was tried on branch `leaf_rvt` (below).
+
+### First release run of 1.1
+
+One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/` empty, ran on 2026-12-26 from 18:55 to 23:35 UTC and ended `6 passed, 2 failed` (`top_signoff own_checks_signoff`) (`runs/release_1_1_run_1.rst`, runs rel_slice_release_1_1 and rel_top_release_1_1). The partition rebuilt every stage's database byte for byte as in rel_slice_clock_1 and passed sign-off (SIGNOFF PASS, 28 checks, lock included), so the partition's figures in the table above are also the release run's. The top routed with no marker after detailed routing and after the ECO, and failed sign-off on `clocks` alone besides the M4.W.3 `tool:` row (374 markers): three registers of the `clk_reg` tree saw up to 62.3 ps of clock slew at TT, behind a leaf buffer that the tree builder had placed 70.7 um from them. Its other figures: setup +9.1 ps and hold +5.6 ps at FF (a scan input between two of the top's registers), partitions' clock pins at 340.6 ps at SS, insertion 637 ps and skew 283 ps, 17,744 placed cells and 2,034.2 um2 of cells with 1,435 hold buffers, block cell area 39,070 um2 (-1,096 against 1.0), full-load power 394.7 mW, drop 1.57% and 1.50%. The own checks that read only layouts and netlists passed beside the top's sign-off; those that read the sign-off runs, run on the clone afterwards as `make own-checks-signoff`, passed too. Flat timing there reads hold +5.6 ps at FF in func, capture and bist, on the same top scan input as the top's sign-off, and +8.1 ps at the slice-edge inputs, both under the 10 ps wanted; setup at the slice-edge inputs is +21.3 ps at SS. The power ratios are those of the first build (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0), and the total drop is 2.36% and 2.27%. The run's figures were written into the clone's `runs/signoff.csv` but are not committed, so that file keeps release 1.0's figures.
+
+Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um from its farthest register to the middle of its registers, in the tree stage before balancing. On the release run's placed top it moved that leaf alone; the trial's routing and sign-off are recorded in `runs/release_1_1_run_1.rst` once they end.
+
+### Leaf clock buffers in RVT (branch `leaf_rvt`, not in main)
+
+The SLVT clock cells cost about 1 mW a partition, almost all of it in the 577 leaf buffers (`runs/leaf_rvt.rst`). Trial 1 swapped the partition's leaves to RVT in its ECO stage, gave each hold endpoint under the ECO's margin a delay cell of its own before the repair, and balanced the top's registers to the views' mean register (design review C5). The partition's power fell from 48.6 to 47.9 mW and the top's from 394.7 to 389.2 mW, still 0.3 mW above release 1.0. Both levels failed sign-off on clock-pin slew at TT (the partition at one register, 61.8 ps; the top at the `clk_reg` leaf above, 74.4 ps), and the partition's hold at FF came to +7.8 ps at a writeback macro's data input. Trial 2 keeps a leaf in SLVT where RVT would pass 65 ps at its clock pins at SS and raises the ECO's hold margin to 15 ps. Its sign-off failed `electrical` alone, on one delay cell of the mending (347 ps of slew at SS, limit 320), placed at a macro's corner rather than at its pin, which commit `b363b4c` on the branch corrects (not built). Otherwise it meets the partition's targets: hold +12.4 ps at FF, setup +14.1 ps, clock-pin slew 50.4 ps at TT, 47.9 mW at full load (48.6 in the release run), insertion 288.1 ps; its skew at SS, 94.0 ps, is 2 ps over 1.0's. No top was built on it.
 
 ## Release 1.0
 
@@ -119,7 +131,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | Command | What it does |
 |---|---|
 | `make check` | The landing checks that continuous integration runs (22 minutes on a clean checkout of commit `fc73ba0`, beside a sign-off run): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
-| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. A detailed route or ECO that leaves a router marker or an open net fails its stage, and a step whose inputs failed is not run. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
+| `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. A detailed route or ECO that leaves a router marker or an open net fails its stage, and a step whose inputs failed is not run. The own checks that read only layouts and netlists (`make own-checks-layout`) run beside the top's sign-off, those that read the sign-off runs (`make own-checks-signoff`) after it. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
 | `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` repairs capture-mode setup and slew on the routed database and routes the changed nets again |
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |

@@ -1,4 +1,5 @@
-# rel_top hold repair at one more corner, after the tree or after global route
+# rel_top hold repair at one more corner, after the tree, after global route, or on the detailed
+# route's extracted parasitics ahead of the ECO
 source flow/asap7.tcl
 source $::env(SETTINGS)
 source flow/top/clocks.tcl
@@ -10,6 +11,7 @@ set corner $::env(HOLD_CORNER)
 # FF by up to 19 ps: these sessions repair to a margin of their own.
 set session_hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : $hold_slack_margin}]
 set routed [info exists ::env(ROUTED)]
+set extracted [info exists ::env(IN_SPEF)]
 read_db $::env(IN_DB)
 read_views $corner 0
 read_liberty [slice_liberty $corner]
@@ -27,8 +29,15 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-# Parasitics: the routes once routed, else the placement with clock wires on M5
-if {$routed} {
+# Parasitics: the detailed route's extraction, the global routes once routed, else the placement
+# with clock wires on M5
+# Routed, the top's register groups came out up to 44 ps from the tree stage's estimate, and
+# sign-off read hold at FF -8.8 ps at 217 endpoints after a clean route (rel_top_leafpos_1): hold
+# is repaired again on the extraction of the detailed route. The ECO stage routes every signal
+# net again from its guides, so the wires that the hold buffers cut are not kept.
+if {$extracted} {
+  read_spef $::env(IN_SPEF)
+} elseif {$routed} {
   foreach {layer adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -44,6 +53,14 @@ if {$hold_sdc eq $flow_sdc} {
 }
 report_slack before
 
+# Cells as routed; only new and resized cells move in legalization
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {$extracted} { global_route -start_incremental }
+
 # A first hold pass can stop after one round (RSZ-0064) and a second one goes on.
 for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -hold_margin $session_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -51,7 +68,20 @@ for {set round 0} {$round < 3} {incr round} {
 }
 # Slew and capacitance of the nets that the hold buffers split
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-if {$routed} {
+if {$extracted} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental
+} elseif {$routed} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_2_congestion_hold.rpt
@@ -63,7 +93,10 @@ global_connect
 
 # Antennas
 # ASAP7's technology LEF has no antenna rules and the kit no diode, so jumpers are the only repair.
-if {$routed} {
+if {$extracted} {
+  set added [llength [lmap inst [$block getInsts] { if {[dict exists $before [$inst getName]]} continue; set inst }]]
+  puts "hold: $added cells added on the extracted parasitics"
+} elseif {$routed} {
   set antenna_count [check_antennas]
   for {set round 0} {$antenna_count && $round < $antenna_iterations} {incr round} {
     repair_antennas -jumper_only -ratio_margin 30

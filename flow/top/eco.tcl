@@ -25,6 +25,13 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
+# Guides for every net again: the hold sessions ahead of this stage add and move cells on the
+# detailed route's extraction and leave the guides as routed.
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(REPORT_DIR)/6_4_congestion.rpt
+
 # Extracted parasitics from a session of their own
 # Extraction drops the router's patches from the database in memory, and routed again after
 # it, the top had 375,000 markers in the first pass.

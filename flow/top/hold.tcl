@@ -33,8 +33,10 @@ proc report_slack {label} {
 # with clock wires on M5
 # Routed, the top's register groups came out up to 44 ps from the tree stage's estimate, and
 # sign-off read hold at FF -8.8 ps at 217 endpoints after a clean route (rel_top_leafpos_1): hold
-# is repaired again on the extraction of the detailed route. The ECO stage routes every signal
-# net again from its guides, so the wires that the hold buffers cut are not kept.
+# is repaired again on the extraction of the detailed route. The ECO stage routes globally and
+# then every signal net again, so the wires that the hold buffers cut are not kept. Incremental
+# global routing is not used here: with the detailed route's guides, the first hold buffer
+# stopped on a placement buffer's net (RSZ-0074, route to 1 of 12 pins).
 if {$extracted} {
   read_spef $::env(IN_SPEF)
 } elseif {$routed} {
@@ -59,7 +61,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-if {$extracted} { global_route -start_incremental }
 
 # A first hold pass can stop after one round (RSZ-0064) and a second one goes on.
 for {set round 0} {$round < 3} {incr round} {
@@ -80,7 +81,6 @@ if {$extracted} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_route -end_incremental
 } elseif {$routed} {
   global_route -start_incremental
   detailed_placement

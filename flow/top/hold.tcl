@@ -34,10 +34,13 @@ proc report_slack {label} {
 # Routed, the top's register groups came out up to 44 ps from the tree stage's estimate, and
 # sign-off read hold at FF -8.8 ps at 217 endpoints after a clean route (rel_top_leafpos_1): hold
 # is repaired again on the extraction of the detailed route. The ECO stage routes globally and
-# then every signal net again, so the wires that the hold buffers cut are not kept. Incremental
-# global routing is not used here: with the detailed route's guides, the first hold buffer
-# stopped on a placement buffer's net (RSZ-0074, route to 1 of 12 pins).
+# then every signal net again, so the wires that the hold buffers cut are not kept. Global routes
+# are not used here: with the detailed route's guides, the first hold buffer stopped on a
+# placement buffer's net (RSZ-0074, route to 1 of 12 pins).
 if {$extracted} {
+  # Placement estimates for the nets that the repair makes, the extraction for the rest: with
+  # the routed database's guides, the resizer stopped on a net as it estimated it from them.
+  estimate_parasitics -placement
   read_spef $::env(IN_SPEF)
 } elseif {$routed} {
   foreach {layer adjustment} $routing_layer_adjustments {

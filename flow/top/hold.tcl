@@ -70,8 +70,12 @@ for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -hold_margin $session_hold_margin -max_buffer_percent $hold_buffer_percent
   if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $session_hold_margin - 1} break
 }
-# Slew and capacitance of the nets that the hold buffers split
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+# Slew and capacitance of the nets that the hold buffers split; on the extraction, the ECO
+# stage repairs them on its global routes (here repair_design stopped on the routed database's
+# guides, RSZ-0074)
+if {!$extracted} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+}
 if {$extracted} {
   set locked {}
   foreach inst [$block getInsts] {

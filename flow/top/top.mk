@@ -92,7 +92,7 @@ $(TOP_BUILD)/6_2_global_route.stamp: FORCE
 $(TOP_BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl flow/route_check.tcl
 $(TOP_BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/hold.tcl flow/route_check.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/hold.tcl flow/top/rebalance.tcl flow/route_check.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/final.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.gds.stamp: FORCE
@@ -140,7 +140,7 @@ $(TOP_BUILD)/5_2_detail_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(TOP_BUILD
 TOP_HOLD_SESSIONS := FF:flow:25 TT:flow:25 SS:shift:25 TT:shift:25 FF:shift:25
 # On the detailed route's extraction, ahead of the ECO: sign-off read hold at FF about 5 ps under
 # the flow's own extraction in rel_top_leafpos_1, and the ECO routes every net again.
-TOP_ECO_HOLD_SESSIONS := FF:flow:20 TT:flow:15 SS:shift:10 TT:shift:15 FF:shift:20
+TOP_ECO_HOLD_SESSIONS := FF:flow:20 TT:flow:15 SS:shift:10 TT:shift:10 FF:shift:15
 top_hold = in=$(1); for session in $(or $(5),$(TOP_HOLD_SESSIONS)); do corner=$${session%%:*}; margin=$${session\#\#*:}; \
 	  mode=$${session\#*:}; mode=$${mode%:*}; \
 	  out=$(TOP_BUILD)/$(3)_hold_$${corner}_$$mode.odb; \
@@ -166,11 +166,15 @@ $(TOP_BUILD)/6_3_detail_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(TOP_BUILD
 	$(call top_stage,IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/detail_route.tcl,6_3_detail_route)
 	@grep -E "^(route:|antenna)" $(TOP_LOGS)/6_3_detail_route.log
 
-# Hold repair on the extracted detailed route, then the timing and slew ECO on the routed database
+# Register groups balanced and hold repaired on the extracted detailed route, then the timing and
+# slew ECO on the routed database
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_detail_route.odb $(TOP_BUILD)/6_4_eco.stamp
 	$(call top_stage,IN_DB=$< REPORT_CORNER=SS $(TOP_OPENROAD) flow/top/report.tcl,6_3_detail_route_SS)
 	@grep -E "^slack" $(TOP_LOGS)/6_3_detail_route_SS.log
-	$(call top_hold,$<,$(TOP_BUILD)/6_4_eco_hold.odb,6_4_eco,IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef,$(TOP_ECO_HOLD_SESSIONS))
+	$(call top_stage,IN_DB=$< IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef OUT_DB=$(TOP_BUILD)/6_4_eco_rebalance.odb \
+	  $(TOP_OPENROAD) flow/top/rebalance.tcl,6_4_eco_rebalance)
+	@grep -E "^(rebalance|before|rebalanced|slack)" $(TOP_LOGS)/6_4_eco_rebalance.log
+	$(call top_hold,$(TOP_BUILD)/6_4_eco_rebalance.odb,$(TOP_BUILD)/6_4_eco_hold.odb,6_4_eco,IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef,$(TOP_ECO_HOLD_SESSIONS))
 	$(call top_stage,IN_DB=$(TOP_BUILD)/6_4_eco_hold.odb IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef OUT_DB=$@ \
 	  ROUTE_DRC=$(TOP_BUILD)/reports/6_3_route_drc.rpt REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/eco.tcl,6_4_eco)
 	@grep -E "^(slack|eco:)" $(TOP_LOGS)/6_4_eco.log

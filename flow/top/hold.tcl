@@ -13,18 +13,39 @@ set session_hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MA
 set routed [info exists ::env(ROUTED)]
 set extracted [info exists ::env(IN_SPEF)]
 read_db $::env(IN_DB)
-read_views $corner 0
-read_liberty [slice_liberty $corner]
+# On the extraction the slow corner is loaded beside the hold corner, so that no hold buffer
+# goes where it would break setup: repaired at FF alone, hold buffers went on the reset bypass's
+# paths, and after the ECO's route setup read -18.3 ps at SS (trial of rel_top_leafpos_1's route).
+set corners [expr {$extracted && $corner ne $setup_corner ? [list $setup_corner $corner] : [list $corner]}]
+read_views $corners 0
+if {[llength $corners] > 1} {
+  foreach each $corners { read_liberty -corner [string tolower $each] [slice_liberty $each] }
+} else {
+  read_liberty [slice_liberty $corner]
+}
 set ::clock_tree_built 1
+set_wire_estimates
+# The extraction ahead of the constraints, whose port budgets choose their reference register
+# by its clock arrival; placement estimates for the nets that the repair makes. With the routed
+# database's guides, the resizer stopped on a net as it estimated it from them (RSZ-0074).
+if {$extracted} {
+  estimate_parasitics -placement
+  foreach each $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner [string tolower $each] $::env(IN_SPEF)
+    } else {
+      read_spef $::env(IN_SPEF)
+    }
+  }
+}
 # The flow's constraints, or a sign-off mode's where the clocks or port budgets differ
 set hold_sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $flow_sdc}]
 read_sdc $hold_sdc
-set_wire_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells $cell] }
 
 proc report_slack {label} {
-  puts [format "slack %s %s%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $::corner [expr {[info exists ::env(HOLD_SDC)] ? " [file rootname [file tail $::env(HOLD_SDC)]]" : ""}] \
+  puts [format "slack %s %s%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label [join $::corners /] [expr {[info exists ::env(HOLD_SDC)] ? " [file rootname [file tail $::env(HOLD_SDC)]]" : ""}] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
@@ -38,10 +59,7 @@ proc report_slack {label} {
 # are not used here: with the detailed route's guides, the first hold buffer stopped on a
 # placement buffer's net (RSZ-0074, route to 1 of 12 pins).
 if {$extracted} {
-  # Placement estimates for the nets that the repair makes, the extraction for the rest: with
-  # the routed database's guides, the resizer stopped on a net as it estimated it from them.
-  estimate_parasitics -placement
-  read_spef $::env(IN_SPEF)
+  # read above
 } elseif {$routed} {
   foreach {layer adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -53,7 +71,7 @@ if {$extracted} {
   estimate_parasitics -placement
 }
 # The groups' arrivals are measured in the flow's own clocks
-if {$hold_sdc eq $flow_sdc} {
+if {$hold_sdc eq $flow_sdc && [llength $corners] == 1} {
   report_clock_groups hold $corner
 }
 report_slack before

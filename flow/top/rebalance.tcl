@@ -15,12 +15,13 @@ read_db $::env(IN_DB)
 read_views $setup_corner 0
 read_liberty [slice_liberty $setup_corner]
 set ::clock_tree_built 1
-read_sdc $flow_sdc
 set_wire_estimates
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-# Placement estimates for the nets that change here, the extraction for the rest
+# Placement estimates for the nets that change here, the extraction for the rest, ahead of the
+# constraints, whose port budgets choose their reference register by its clock arrival
 estimate_parasitics -placement
 read_spef $::env(IN_SPEF)
+read_sdc $flow_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -13,16 +13,8 @@ set session_hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MA
 set routed [info exists ::env(ROUTED)]
 set extracted [info exists ::env(IN_SPEF)]
 read_db $::env(IN_DB)
-# On the extraction the slow corner is loaded beside the hold corner, so that no hold buffer
-# goes where it would break setup: repaired at FF alone, hold buffers went on the reset bypass's
-# paths, and after the ECO's route setup read -18.3 ps at SS (trial of rel_top_leafpos_1's route).
-set corners [expr {$extracted && $corner ne $setup_corner ? [list $setup_corner $corner] : [list $corner]}]
-read_views $corners 0
-if {[llength $corners] > 1} {
-  foreach each $corners { read_liberty -corner [string tolower $each] [slice_liberty $each] }
-} else {
-  read_liberty [slice_liberty $corner]
-}
+read_views $corner 0
+read_liberty [slice_liberty $corner]
 set ::clock_tree_built 1
 set_wire_estimates
 # The extraction ahead of the constraints, whose port budgets choose their reference register
@@ -30,13 +22,7 @@ set_wire_estimates
 # database's guides, the resizer stopped on a net as it estimated it from them (RSZ-0074).
 if {$extracted} {
   estimate_parasitics -placement
-  foreach each $corners {
-    if {[llength $corners] > 1} {
-      read_spef -corner [string tolower $each] $::env(IN_SPEF)
-    } else {
-      read_spef $::env(IN_SPEF)
-    }
-  }
+  read_spef $::env(IN_SPEF)
 }
 # The flow's constraints, or a sign-off mode's where the clocks or port budgets differ
 set hold_sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $flow_sdc}]
@@ -45,7 +31,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach cell $dont_use_cells { set_dont_use [get_lib_cells $cell] }
 
 proc report_slack {label} {
-  puts [format "slack %s %s%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label [join $::corners /] [expr {[info exists ::env(HOLD_SDC)] ? " [file rootname [file tail $::env(HOLD_SDC)]]" : ""}] \
+  puts [format "slack %s %s%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $::corner [expr {[info exists ::env(HOLD_SDC)] ? " [file rootname [file tail $::env(HOLD_SDC)]]" : ""}] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
@@ -71,7 +57,7 @@ if {$extracted} {
   estimate_parasitics -placement
 }
 # The groups' arrivals are measured in the flow's own clocks
-if {$hold_sdc eq $flow_sdc && [llength $corners] == 1} {
+if {$hold_sdc eq $flow_sdc} {
   report_clock_groups hold $corner
 }
 report_slack before

@@ -139,8 +139,8 @@ $(TOP_BUILD)/5_2_detail_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(TOP_BUILD
 # Each session: corner, constraints and hold margin in ps
 TOP_HOLD_SESSIONS := FF:flow:25 TT:flow:25 SS:shift:25 TT:shift:25 FF:shift:25
 # On the detailed route's extraction, ahead of the ECO: sign-off read hold at FF about 5 ps under
-# the flow's own extraction in rel_top_leafpos_1, and the ECO routes every net again.
-TOP_ECO_HOLD_SESSIONS := FF:flow:20 TT:flow:15 SS:shift:10 TT:shift:10 FF:shift:15
+# the flow's own extraction in rel_top_leafpos_1, and flat timing wants 10 ps at FF.
+TOP_ECO_HOLD_SESSIONS := FF:flow:15 TT:flow:10 SS:shift:10 TT:shift:10 FF:shift:15
 top_hold = in=$(1); for session in $(or $(5),$(TOP_HOLD_SESSIONS)); do corner=$${session%%:*}; margin=$${session\#\#*:}; \
 	  mode=$${session\#*:}; mode=$${mode%:*}; \
 	  out=$(TOP_BUILD)/$(3)_hold_$${corner}_$$mode.odb; \

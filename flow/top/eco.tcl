@@ -32,13 +32,14 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 global_route -congestion_report_file $::env(REPORT_DIR)/6_4_congestion.rpt
 
-# Extracted parasitics from a session of their own, global route estimates for the nets that
-# the hold sessions made
+# Extracted parasitics from a session of their own, placement estimates for the nets that the
+# hold sessions made
 # Extraction drops the router's patches from the database in memory, and routed again after
 # it, the top had 375,000 markers in the first pass. Without estimates, a chain of hold buffers
 # on the reset bypass was timed with no wire, and the ECO's repair left setup 27 ps short of what
-# the route gave (-18.3 ps at SS into s_axil_arready).
-estimate_parasitics -global_routing
+# the route gave (-18.3 ps at SS into s_axil_arready). Global route estimates stop the repair on
+# a placement buffer's net (RSZ-0074).
+estimate_parasitics -placement
 read_spef $::env(IN_SPEF)
 report_slack extracted
 

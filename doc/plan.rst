@@ -293,6 +293,8 @@ The partition clock pin feeds the three branch gates, which are placed near the 
 
 The deepest branch of the partition's tree has nine cells from the clock pin to a row buffer flop: two buffers, the filter branch gate, three levels of the filter tree, the entry's load gate and two levels below it. The tree builder pads every other branch to about the same depth. Built from RVT cells, those nine stages put the mean register at 411 ps at SS (release 1.0), and every register path near the ports paid the derates on it. All clock cells of the partition, buffers and gates, are therefore SLVT, which makes each stage about a third faster. The budget is 300 ps at SS for the mean register, with no more skew than the 92 ps of release 1.0. That is about 760 SLVT cells in 31,000, well inside the SLVT limit. The RTL's clock gate wrappers hold ICGx1 cells, and the flow swaps them for the SLVT ICGx5 when it builds the tree.
 
+The leaf buffers, about 560 of the 760 clock cells, carry most of the clock power but little of the insertion, so the ECO stage swaps the register leaves to RVT on the routed partition (``flow/clock_leaves.tcl``). That saves about 0.7 mW a partition at full load. A leaf stays SLVT where RVT would give its clock pins more than 65 ps at SS, and so does every leaf that drives a memory, since the macros' inputs hold for 50 ps at FF. The one leaf kept in SLVT for slew clocks its registers about 16 ps ahead of the RVT leaves, and the skew at SS grows from 78 to 94 ps (77 ps with every leaf in RVT, when one clock pin missed the slew limit).
+
 Top floorplan
 ~~~~~~~~~~~~~
 
@@ -303,6 +305,8 @@ The north strip holds the release front end and the AXI4-Lite register file at t
 The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. Every cell of the trunk, the taps and the top's own trees is SLVT. The budget for the partitions' clock pins is 420 ps at SS and 250 ps at FF.
 
 The top's registers are balanced to the partitions' registers, with no lead. The partitions' mean register arrival is the reference of their own port budgets. We take it as the mean arrival at the partition clock pins plus the midpoint of the view's shortest and longest clock path, which matches the partition's own mean within 5 ps at every corner. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup. The delay cells that bring the top's register groups to that point are SLVT too, so that they scale from SS to FF as the trunk and the partitions' trees do.
+
+The tree stage balances the groups on placement estimates, and they stay within about 10 ps of each other through global routing. Detailed routing moves them: in two builds the trunk's branch to ``core1`` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The ECO stage therefore measures the groups again on the detailed route's extraction, moves each one toward the target by whole delay buffers at its tap (about 21 ps each at SS), and repairs hold on the same extraction before it repairs setup and routes every net again. The groups are balanced at SS. At FF the ``stage`` groups, with their 16 delay cells, sit about 20 ps earlier than ``core0``, and the slice-edge inputs take hold buffers for it.
 
 Clock insertion and the slice edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

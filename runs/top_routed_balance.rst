@@ -1,0 +1,97 @@
+The top balanced and held on its detailed route, and the partition's RVT leaves
+==============================================================================
+
+The trial of the leaf move (``runs/release_1_1_run_1.rst``) routed clean and failed sign-off on hold at FF, -8.8 ps at 217 endpoints. The top's register groups are balanced in the tree stage on placement estimates and stay within 8 ps of each other through global routing, but the detailed route of that trial put the ``core1`` group 42 ps ahead of ``core0`` and ``stage0`` at SS. The top's ECO repaired setup and slew only, so nothing caught the difference. These trials ran on this machine from branches ``top_hold`` and ``lr_top``. None is a release run.
+
+Where the 42 ps went
+--------------------
+
+We timed the clock path of one ``core1`` register (``release_count[219]_reg``) and one ``core0`` register on the global route's estimate of the placed and routed database, and on the detailed route's extraction::
+
+    global route:  clk_tap_core1_buf/Y 360.3 ps, clkbuf_leaf_12_clk_tap_core1/Y 639.3 ps; groups core0 607.6, core1 601.6
+    detailed route: clk_tap_core1_buf/Y 331.2 ps, clkbuf_leaf_12_clk_tap_core1/Y 599.1 ps; groups core0 604.5, core1 562.1
+
+The trunk's branch to ``core1`` (``clk_trunk1_*`` to ``clk_trunk100_1``) came out 29 ps faster than its global route promised, and the ``core1`` tree below its tap 11 ps faster. The branch to ``core0`` matched within 3 ps. The same happened in rel_top_leaf_3 below (``core1`` 641.2 ps on the global route, 595.2 on the extraction), so balancing on a global route would not have helped either.
+
+The changes
+-----------
+
+The top's ECO stage (``make top-eco``) now runs three steps on the detailed route, each in a session of its own.
+
+1. ``flow/top/rebalance.tcl`` reads the detailed route's extraction at SS and moves each register group toward the tree stage's target (the partitions' clock pins plus the views' latency) by whole delay buffers at the tap's end of its chain. A late group loses buffers, an early one gains them. The changes go at the tap's end so that the tap's own net into the tree keeps its driver and its extracted parasitics.
+2. ``flow/top/hold.tcl`` repairs hold on the same extraction, one session for each corner and mode: the flow's constraints at FF (15 ps margin) and TT (10 ps), scan shift at SS (10 ps), TT (10 ps) and FF (15 ps). The margins allow for sign-off reading hold at FF about 5 ps under our extraction (rel_top_leafpos_1) and for the 10 ps that flat timing wants. Only new cells move in legalization.
+3. ``flow/top/eco.tcl`` routes globally once for every net, repairs setup and slew at SS in capture mode on the extraction with placement estimates for the new nets, and routes every signal net again. It fails on a router marker or an open net, as before.
+
+Three things did not work on the way. Incremental global routing and ``repair_design`` in the hold sessions stopped on a placement buffer's net (``RSZ-0074``, route to 1 of 12 pins) with the routed database's guides, and so did the ECO's repair on global route estimates. Loading the slow corner beside the hold corner, so that hold buffers would respect setup at SS, read hold -224 ps before any repair, so that session was dropped. Every session now reads the extraction ahead of the constraints, as sign-off does, because the port budgets choose their reference register by its clock arrival.
+
+Trial on the leaf move's route: rel_top_ecohold_1 and rel_top_rebalance_1
+------------------------------------------------------------------------
+
+Both trials started from the detailed route of rel_top_leafpos_1 (the release run's partition, commit ``a7beb06``'s top). The first had the hold sessions without rebalancing (margins 20 ps at FF) and the ECO without estimates for the new nets. Hold at FF in shift needed 2,044 buffers (-9.2 ps before repair, early ``core1`` registers launching into later groups along the chains), and setup at SS came out of the ECO's route at -18.3 ps, on ``rst_reg_n`` to ``s_axil_arready`` through nine hold buffers, which the ECO had timed with no wire. The second is the flow as described above (commit ``01184d8``)::
+
+    rebalance: core0: 511 registers at 604.5 ps, target 583.4 ps, 21.6 ps a buffer, 8 delay buffers, -1
+    rebalance: core1: 696 registers at 562.1 ps, target 583.4 ps, 21.6 ps a buffer, 7 delay buffers, +1
+    rebalance: stage0: 72 registers at 605.0 ps, target 583.4 ps, 20.9 ps a buffer, 16 delay buffers, -1
+    rebalance: shift: 123 registers at 612.9 ps, target 583.4 ps, 22.6 ps a buffer, 6 delay buffers, -1
+    slack before FF rel_top_flow: setup 113.6 ps (tns 0.0), hold -3.7 ps (tns -97.8)
+    hold: 978 cells added on the extracted parasitics
+    slack before FF rel_top_shift: setup 4586.1 ps (tns 0.0), hold 9.9 ps (tns 0.0)
+    hold: 15 cells added on the extracted parasitics
+    slack extracted SS capture: setup -26.7 ps (tns -41.3), hold 45.1 ps (tns 0.0)
+    eco: 0 nets unrouted, 0 router markers
+    skew: SS partition clock pins 326.4 ps, view latency 257.2 ps, core0 584.6, core1 583.7, stage0 584.8, stage1 583.9, reg 644.4, shift 592.5
+
+Of the 978 hold cells at FF, 769 went in front of the input buffers of slice-edge inputs (501 on ``sl*_secd_data``). The groups are balanced at SS, but at FF the ``stage`` groups sit about 20 ps earlier than ``core0`` and the partitions' mean register (411 ps), and the slice-edge inputs, budgeted from the top's mean register, lose that much hold into the partitions.
+
+Sign-off of rel_top_rebalance_1 (``signoff run`` with ``-j 6``) passed ``slack`` (60 of 60), ``clocks`` (29 of 29), ``routing``, ``electrical``, ``corners``, ``ir``, ``gatesim`` and the rest, with setup +8.2 ps at SS (bist) and hold +10.4 ps at FF (capture). It failed ``levels``, since that folder held no sign-off run of the partition, and ``record`` (cell area and power against release 1.0's recorded figures; without the partition's run the power is the top's own cells only), and left ``drc`` open on the M4.W.3 ``tool:`` row (366 markers). The flat timing and power checks were not run on it.
+
+The partition: rel_slice_leaf_3 and rel_slice_leaf_4
+---------------------------------------------------
+
+Both start from rel_slice_clock_1's detailed route, as the RVT-leaf trials 1 and 2 did (``runs/leaf_rvt.rst``). rel_slice_leaf_3 is trial 2 with commit ``b363b4c``, which puts a mended delay cell at its endpoint's pin: SIGNOFF PASS, but hold +9.4 ps at FF in BIST mode, at ``u_bank1.u_macro/addr_in[1]``, whose clock comes through a leaf that the ECO had swapped to RVT (``clkbuf_macro_u_bank1.u_macro4347``, 49.6 ps at FF, against a library hold of 50 ps at the macro's input). rel_slice_leaf_4 (commit ``557bef0``) keeps every leaf that drives a memory in SLVT::
+
+    clock leaves: 563 leaf buffers swapped to RVT, 1 kept in SLVT for slew, 0 not SLVT
+    slack eco ff: setup 320.0 ps (tns 0.0), hold 12.9 ps (tns 0.0)
+    SIGNOFF PASS rel_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (partition sign-off)
+     - rel_slice_clock_1 (release run)
+     - rel_slice_leaf_3
+     - rel_slice_leaf_4
+   * - Setup at SS, hold at FF
+     - +13.7 ps, +9.7 ps
+     - +22.9 ps, +9.4 ps
+     - +17.3 ps, +12.9 ps
+   * - Insertion and skew at SS
+     - 276.2 ps, 77.5 ps
+     - 288.0 ps, 94.2 ps
+     - 287.7 ps, 94.0 ps
+   * - Clock-pin slew at TT
+     - 37.2 ps
+     - 50.9 ps
+     - 51.0 ps
+   * - Full-load power, clock power
+     - 48.6 mW, 3.81 mW
+     - 47.9 mW, 3.09 mW
+     - 47.9 mW, 3.13 mW
+   * - Placed cells, cell area
+     - 30,680, 4,629.5 um2
+     - 31,029, 4,656.3 um2
+     - 30,923, 4,645.5 um2
+
+The skew target is missed by 2 ps (94.0 ps against 92 ps in 1.0). The cause is the one leaf kept in SLVT for slew (``clkbuf_2_3_0_clk_walk_regs``, 78.2 ps at its clock pins at SS in RVT): it clocks its registers about 16 ps ahead of the RVT leaves. Trial 1, with every leaf in RVT, had a skew of 77.3 ps but one clock pin over the slew limit. A larger RVT buffer for that leaf, rather than SLVT, would likely meet both. It was not tried.
+
+The top on the RVT-leaf partitions: rel_top_leaf_3
+--------------------------------------------------
+
+Branch ``lr_top`` at ``6b925a7`` with ``01184d8``, built from synthesis on rel_slice_leaf_3's views. The tree stage moved two ``clk_reg`` leaves to their registers (65.1 and 66.2 um from the farthest). Detailed routing again put ``core1`` ahead of its global-route estimate, and the rebalance took one buffer out of ``core0``, ``stage0``, ``stage1`` and the shift tap::
+
+    slack SS: setup -16.5 ps (tns -24.7), hold 59.1 ps (tns 0.0)
+    rebalanced: SS partition clock pins 322.5 ps, view latency 269.6 ps, core0 588.0, core1 595.2, stage0 589.2, stage1 590.9, reg 630.4, shift 588.9
+    slack before FF rel_top_flow: setup 106.4 ps (tns 0.0), hold 5.8 ps (tns 0.0)
+    hold: 115 cells added on the extracted parasitics
+    eco: 0 nets unrouted, 0 router markers
+    slack FF: setup 122.0 ps (tns 0.0), hold 18.4 ps (tns 0.0)

@@ -140,3 +140,8 @@ The mending places each delay cell at its endpoint's instance origin. For a macr
      - 31,029, 4,656.3 um2, 3,625
 
 Trial 2 meets the partition's 10 ps of hold at FF and keeps its clock pins under the slew limit, at 0.70 mW less than the release run's partition. Its skew at SS, 94.0 ps, is 2 ps over release 1.0's 92 ps, which the one SLVT leaf among RVT ones explains at least in part (not traced). No top was built on it.
+
+Trials 3 and 4
+--------------
+
+Trial 3 (rel_slice_leaf_3) built commit ``b363b4c`` and passed sign-off with hold +9.4 ps at FF, at a bank macro's address input behind a leaf in RVT. Trial 4 (rel_slice_leaf_4) keeps the memories' leaves in SLVT and passed sign-off with hold +12.9 ps. Both are recorded in ``runs/top_routed_balance.rst``, with the tops built on them.

@@ -34,3 +34,7 @@ rel_slice_leaf_1,2026-12-26,8d915de,partition,6_final,19.7,0,7.8,0,0,4636.8,54.1
 rel_top_leaf_1,2026-12-26,89f5b90,top,6_final,0.0,0,6.6,0,366,2010.6,86.4,"trial on branch leaf_rvt on rel_slice_leaf_1, registers balanced to the views' mean register: SIGNOFF FAIL on clocks (74.4 ps at exact_request[0]_reg/CLK, 5 pins over) and levels besides the M4.W.3 tool row; power 389.2 mW; setup 0.0 ps is lockup latch borrowing; 0 router markers after detailed route and ECO"
 rel_slice_leaf_2,2026-12-27,389515b,partition,6_final,14.1,0,12.4,0,0,4656.3,54.2,"trial 2 on branch leaf_rvt from rel_slice_clock_1's detailed route: RVT leaves except one kept SLVT for slew, ECO hold margin 15 ps; SIGNOFF FAIL on electrical alone (a mended delay cell at a macro's corner, 347 ps slew at SS); hold 12.4 ps; clock-pin slew 50.4 ps; power 47.9 mW; skew 94.0 ps"
 rel_top_leafpos_1,2026-12-27,a7beb06,top,6_final,2.2,0,-8.8,0,,,,"trial of the leaf move on the release run's placed top: sign-off slack FAILS hold at FF (-8.8 ps, 217 endpoints; the rest of the run not read); setup from the flow's final report: the clk_reg leaf moved to its registers; 0 router markers after detailed route and ECO; register groups at SS 562.6 to 640.4 ps against 601.2 to 637.1 in the release run from the same tree-stage estimate; hold -3.7 ps at FF (core1 group into a shift-group scan input)"
+rel_top_ecohold_1,2026-12-27,529b2f1,top,6_final,-18.3,-86.1,16.3,0,,2197.4,,"trial on rel_top_leafpos_1's detailed route: hold repaired on the detailed route's extraction ahead of the ECO (20 ps at FF), no rebalance; flow's final extraction: setup -18.3 ps at SS (rst_reg_n to s_axil_arready through nine hold buffers that the ECO timed with no wire), hold +16.3 ps at FF; 2044 hold cells for shift at FF; 19976 placed cells; 0 router markers; not signed off; see runs/top_routed_balance.rst"
+rel_top_rebalance_1,2026-12-27,01184d8,top,6_final,8.2,0,10.4,0,366,2108.3,86.4,"trial on rel_top_leafpos_1's detailed route with the ECO stage's rebalance and hold sessions on the extraction: sign-off slack and clocks pass (setup +8.2 ps at SS, hold +10.4 ps at FF); FAIL on levels (no partition run in that folder) and record, M4.W.3 tool row open (366); groups 583.7 to 584.8 ps at SS; 18759 placed cells; 0 router markers"
+rel_slice_leaf_3,2026-12-27,b363b4c,partition,6_final,22.9,0,9.4,0,0,4656.3,54.2,"RVT-leaf trial 3 from rel_slice_clock_1's detailed route: SIGNOFF PASS; hold +9.4 ps at FF in bist at u_bank1.u_macro/addr_in[1] behind an RVT leaf; skew 94.2 ps; 47.9 mW"
+rel_slice_leaf_4,2026-12-27,557bef0,partition,6_final,17.3,0,12.9,0,0,4645.5,54.1,"RVT-leaf trial 4, memories' leaves in SLVT, from rel_slice_clock_1's detailed route: SIGNOFF PASS; insertion 287.7 ps, skew 94.0 ps at SS (one leaf kept SLVT for slew); clock-pin slew 51.0 ps; 47.9 mW; 30923 placed cells"

@@ -6,7 +6,7 @@ Sabahel-REL is the L2 release engine of an integrated GPU. Each of the eight L2 
 
 The top as routed in the release run rel_top_release_1_0 (1,718 x 129 um, the eight partitions below the strip of the top's own logic), drawn by `make top-image-routed`.
 
-**Status: released as 1.0, not signed off; release 1.1 in work, its first release run failed.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels and has no register lead. Release 1.1's first release run, one `make signoff RECORD=1` from a fresh clone of commit `15c0bb3` with `build/` empty, passed the partition's sign-off and failed the top's on the clock-pin slew at TT (62.3 ps at three registers of the `clk_reg` tree, limit 60), so release 1.1 was not made (section Release 1.1 in work, `runs/release_1_1_run_1.rst`). Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
+**Status: released as 1.0, not signed off; release 1.1 in work, its first release run failed, the next one not yet run.** The flow at the head of main is not release 1.0's: it builds shorter clock trees at both levels, has no register lead, puts the partition's register clock leaves in RVT, and balances the top's register groups and repairs its hold again on the detailed route. Release 1.1's first release run, one `make signoff RECORD=1` from a fresh clone of commit `15c0bb3` with `build/` empty, passed the partition's sign-off and failed the top's on the clock-pin slew at TT (62.3 ps at three registers of the `clk_reg` tree, limit 60), so release 1.1 was not made (section Release 1.1 in work, `runs/release_1_1_run_1.rst`). Unless that section says otherwise, the figures in this README come from release 1.0's release run: one `make signoff RECORD=1` from a clean clone of commit `1c5a831`, with `build/` empty, which rebuilt both levels to GDS, ran the sign-off command on both and every own check, and built the hand-off folder (`runs/release_1_0.rst`).
 
 * `rel_slice` (run rel_slice_release_1_0) ends in **SIGNOFF PASS**, every check passing in every mode and corner (its lock check, which had nothing to compare inside the run, passed when run on its own afterwards).
 * `rel_top` (run rel_top_release_1_0, on the eight partitions of the same run) ends in **SIGNOFF OPEN**, with 28 checks passing. The one open item is DRC rule M4.W.3, 366 markers that all lie on the supply pins of the macros inside the partitions. The top's DRC reads those macros as empty cells, while the partition's own DRC reads them as their LEF pins. That is a `tool:` row in `signoff/pending`, and the own check `make own-nested-macro-pins` stands in for it. Only SIGNOFF PASS is signed off, so the block as a whole is not.
@@ -58,14 +58,14 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. A trial of it on the release run's placed top routed clean, but its register groups came out of routing up to 44 ps from where the same tree stage estimate put them in the release run, and its sign-off fails hold at FF (-8.8 ps at 217 endpoints, inputs into the early `core1` group; `runs/release_1_1_run_1.rst`, section Trial of the leaf move). The top is balanced on the placement estimate and its ECO does not repair hold, so its hold and slew depend on the route; rebalancing and hold repair on the routed, extracted top are the next work, before the next release run. The release run skipped its own checks on the sign-off runs since the top's sign-off failed; run afterwards on the same clone, they passed.
-* Targets of release 1.1 missed so far: flat hold at FF (+5.6 ps in the release run, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps, in the release run), the top's full-load power (394.7 mW in the release run against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top in the release run, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). Two trials on branch `leaf_rvt` put the partition's leaf clock buffers in RVT: the first brought the top's power to 389.2 mW and failed sign-off on clock-pin slew at both levels; the second, built to the partition only, met the partition's hold (+12.4 ps) and slew and failed sign-off only on one delay cell of its hold mending, at 47.9 mW (`runs/leaf_rvt.rst`).
+* Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. Its trial routed clean but failed hold at FF in sign-off (-8.8 ps at 217 endpoints), since detailed routing moved the top's register groups up to 42 ps from their balance. The top's ECO stage now balances the groups again and repairs hold on the detailed route's extraction (section Release 1.1 in work). Trials of the flow at the head of main pass the top's `slack` and `clocks` in sign-off, but no release run has been made of it yet.
+* Targets of release 1.1 missed in the first release run: flat hold at FF (+5.6 ps, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps), the top's full-load power (394.7 mW against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). The partition of the flow at the head of main (rel_slice_leaf_4) meets its hold (+12.9 ps) and draws 47.9 mW, but its skew at SS is 94.0 ps, 2 ps over 1.0's 92 ps; flat timing and the power ratios have not been run on it (`runs/top_routed_balance.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
 
-* The top's register groups are balanced on the placement estimate, and routing moves them: from one tree-stage estimate, two routes of the top put the `core1` group at 606.2 and 562.6 ps at SS (release run and the trial of the leaf move). The top's ECO repairs setup and slew, not hold, so the top's hold at FF follows the route (sign-off +13.0, +5.6 and -8.8 ps in three builds of one flow).
-* The partition's ECO times its hold repair on global-route estimates once global routing is open for it: in rel_slice_clock_1 it ended its round at +12.4 ps while a path of +5.3 ps on the extracted parasitics came out of the routed ECO untouched at +5.6 ps. Branch `leaf_rvt` mends such endpoints on the extracted parasitics before the repair.
+* The top's register groups are balanced at SS on the detailed route's extraction, by whole delay buffers of about 21 ps. At FF the `stage` groups sit about 20 ps earlier than `core0` and the partitions' mean register, and the slice-edge inputs take hold buffers for it (978 in rel_top_rebalance_1, 115 in rel_top_leaf_3). The ECO's full re-route can still move a group by a few ps after the balance.
+* The partition's ECO times its hold repair on global-route estimates once global routing is open for it: in rel_slice_clock_1 it ended its round at +12.4 ps while a path of +5.3 ps on the extracted parasitics came out of the routed ECO untouched at +5.6 ps. The ECO now gives every endpoint under its margin on the extraction a delay cell of its own before the repair (200 in rel_slice_leaf_4).
 * Release 1.0 does not reach its verdict on every rebuild. A clean `make signoff` of commit `ed31e1a` (the flow of `1c5a831`) from a fresh clone on another machine took 6 h 2 min and ended `4 passed, 3 failed` (`top_signoff own_checks handoff`). The partition passed sign-off (29 checks) with another layout than release 1.0's: setup +12.9 ps at SS against +26.7, hold +6.5 ps, 31,244 placed cells against 31,256, from the same synthesized netlist. The top failed sign-off on one router marker that the ECO stage's re-route had left (`rules/Metal_Spacing/M3`, VSS against a signal net at 958.977, 117.156 um) besides the M4.W.3 `tool:` row, although the first detailed route had ended with none. The own power check could not read the top's idle waveform, which holds a real-valued variable of the bench (`Error: power.tcl, 51 stoll` in `read_vcd`), so `make handoff` stopped too. Flat hold at FF came to 3.0 ps (`sl2_rpt_valid` into `u_slice2/sts_idle_reg`). In that rebuild's hand-off, one top flop is on no scan chain, the clock divider `u_clock_reset.reg_clock_divider_reg`, which the plan keeps off the chains on purpose (section Clocks and modes). On this machine two builds of that flow first part at the clock tree stage of the partition: `optimize_mirroring` gave two stacked delay cells other orientations in two runs of one database, with every reported figure the same, and from there the global and detailed routes differ. Every routing stage and both ECO stages now stop on a router marker or an open net (`flow/route_check.tcl`).
 * In release 1.0 the slice-edge inputs of the top are paid for with hold buffers (the flow at the head of main has no lead). The top's registers lead the partitions by 40 ps, which gives the inputs their setup at SS (+16.5 ps in the release run), and hold repair adds delay cells on the inputs at FF: the released top holds 16,357 `BUFx2` against 8,752 before the lead (rel_top_route_7). A shorter trunk would have cost less, but our wide-wire trunk could not be balanced on the placement estimate (`runs/rel_top_derates.rst`). Flat hold is left with 5.1 ps, under the 10 ps that we would like. A trial that moves the cost into the partition's input budget is recorded in `runs/rel_slice_input_budget.rst`; it is not part of release 1.0.
 * Release 1.0's flow does not repeat exactly: the same flow on the same partition read -41.4, -41.3 and -28.1 ps of setup after the top's detailed routing in three runs (rel_top_route_9, rel_top_route_10 and the release run), and the clock-pin slew at TT came to 38.7 and 57.8 ps (limit 60). The first stage that parts is the clock tree stage, whose `optimize_mirroring` flipped two stacked delay cells in one run of a database and not in another (`runs/rebuild_1_0.rst`). The flow at the head of main leaves mirroring out of the tree stages; its tree stage and its partition's detailed routing each gave the same database twice on this machine, and each stage's digest stands in the make log. The ECO stages and the whole top were not run twice.
@@ -114,9 +114,15 @@ One `make signoff RECORD=1` from a fresh clone of commit `15c0bb3`, with `build/
 
 Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um from its farthest register to the middle of its registers, in the tree stage before balancing. On the release run's placed top it moved that leaf alone; the trial's routing and sign-off are recorded in `runs/release_1_1_run_1.rst` once they end.
 
-### Leaf clock buffers in RVT (branch `leaf_rvt`, not in main)
+### Leaf clock buffers in RVT
 
 The SLVT clock cells cost about 1 mW a partition, almost all of it in the 577 leaf buffers (`runs/leaf_rvt.rst`). Trial 1 swapped the partition's leaves to RVT in its ECO stage, gave each hold endpoint under the ECO's margin a delay cell of its own before the repair, and balanced the top's registers to the views' mean register (design review C5). The partition's power fell from 48.6 to 47.9 mW and the top's from 394.7 to 389.2 mW, still 0.3 mW above release 1.0. Both levels failed sign-off on clock-pin slew at TT (the partition at one register, 61.8 ps; the top at the `clk_reg` leaf above, 74.4 ps), and the partition's hold at FF came to +7.8 ps at a writeback macro's data input. Trial 2 keeps a leaf in SLVT where RVT would pass 65 ps at its clock pins at SS and raises the ECO's hold margin to 15 ps. Its sign-off failed `electrical` alone, on one delay cell of the mending (347 ps of slew at SS, limit 320), placed at a macro's corner rather than at its pin, which commit `b363b4c` on the branch corrects (not built). Otherwise it meets the partition's targets: hold +12.4 ps at FF, setup +14.1 ps, clock-pin slew 50.4 ps at TT, 47.9 mW at full load (48.6 in the release run), insertion 288.1 ps; its skew at SS, 94.0 ps, is 2 ps over 1.0's. No top was built on it.
+
+Trial 3 (rel_slice_leaf_3) built `b363b4c` and passed sign-off, with hold +9.4 ps at FF at a bank macro's address input, whose leaf the ECO had swapped to RVT. Trial 4 (rel_slice_leaf_4, commit `557bef0`) keeps the memories' leaves in SLVT and passed sign-off with hold +12.9 ps at FF, setup +17.3 ps at SS, insertion 287.7 ps and skew 94.0 ps at SS, clock-pin slew 51.0 ps at TT, 47.9 mW at full load, 30,923 placed cells and 4,645.5 um2 of cells. The skew misses 1.0's 92 ps by 2 ps, because the one leaf kept in SLVT for slew clocks its registers about 16 ps ahead of the others. Branch `leaf_rvt` is merged into main with trial 4, and without trial 1's balance of the top to the views' mean register: that mean is timed from the clock port's driving cell, and balancing to it put the top's registers about 14 ps late (design review C5).
+
+### The top balanced and held on its detailed route
+
+Detailed routing moved the top's register groups away from the tree stage's balance: in two builds the trunk's branch to `core1` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The top's ECO stage now measures the groups on the detailed route's extraction and moves each toward its target by whole delay buffers at its tap (`flow/top/rebalance.tcl`), repairs hold on the same extraction in one session for each corner and mode (`flow/top/hold.tcl`), and then repairs setup and slew and routes every signal net again (`runs/top_routed_balance.rst`). On the leaf move's detailed route (rel_top_rebalance_1, the release run's partitions) the groups came out at 583.7 to 584.8 ps at SS against a target of 583.4 ps, and sign-off passed `slack` (setup +8.2 ps at SS, hold +10.4 ps at FF) and `clocks`, with 18,759 placed cells and 2,108.3 um2 of cells; it failed only `levels` and `record`, since that folder held no sign-off run of the partition, besides the M4.W.3 `tool:` row. The same flow on trial 3's partitions, built from synthesis (rel_top_leaf_3), routed with no marker after detailed routing and after the ECO, with hold +18.4 ps at FF in the flow's final report.
 
 ## Release 1.0
 
@@ -133,7 +139,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | `make check` | The landing checks that continuous integration runs (22 minutes on a clean checkout of commit `fc73ba0`, beside a sign-off run): the model self-test, `signoff --only lock,design,bench,coverage,mutants` at both levels, the `rel_slice` flow through global placement with the floorplan and scan checker, and early sign-off of both levels |
 | `make signoff` | Every level from the committed sources to GDS, `signoff run` on both levels, and the own checks; its failures are the next work. A detailed route or ECO that leaves a router marker or an open net fails its stage, and a step whose inputs failed is not run. The own checks that read only layouts and netlists (`make own-checks-layout`) run beside the top's sign-off, those that read the sign-off runs (`make own-checks-signoff`) after it. `make signoff RECORD=1`, the release run, also writes both levels' figures into `runs/signoff.csv` |
 | `make place`, `make final`, `make gds`, `make views` | `rel_slice` stage by stage, each stage keyed to the content of its inputs; `views` writes the abstract and one Liberty view a corner, each in a session of its own |
-| `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` repairs capture-mode setup and slew on the routed database and routes the changed nets again |
+| `make top-place`, `make top-eco`, `make top-gds` and the other `top-*` targets | The same for `rel_top`; `top-eco` balances the register groups again and repairs hold on the detailed route's extraction, then repairs capture-mode setup and slew and routes every signal net again |
 | `make signoff-slice`, `make top-signoff` | The sign-off command on one level |
 | `make tb-slice`, `make -f tb/top.mk top-bench` | The two benches as sign-off runs them |
 | `make model` | The Murphi models (release protocol, bank pipeline, and the bank pipeline in the RTL's variant, `make model-bank-rtl`) |

@@ -27,6 +27,20 @@ read_spef $::env(IN_SPEF)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT_LIB).raw
 puts "view: $::env(OUT_LIB).raw at $corner from $::env(IN_DB)"
 
+# The registers' mean clock arrival, the partition's own reference for its port budgets, heads the
+# view as a comment: the top balances its registers to it. It is timed as the view is, from an
+# ideal clock port.
+source /opt/signoff/sdc.tcl
+set mean [mean_clock_arrival clk_core]
+set handle [open $::env(OUT_LIB).raw]
+set text [read $handle]
+close $handle
+set handle [open $::env(OUT_LIB).raw w]
+puts $handle [format "/* mean register clock arrival: %.1f ps */" $mean]
+puts -nonewline $handle $text
+close $handle
+puts [format "view: mean register clock arrival %.1f ps at %s" $mean $corner]
+
 # On-chip variation behind each edge pin
 # write_timing_model leaves set_timing_derate out of the setup and hold values, so they hold the
 # partition's clock and data paths without their on-chip variation. Each input's worst slack is

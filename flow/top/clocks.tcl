@@ -40,23 +40,20 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count * 1e12}]
 }
 
-# The view's latency: midway between its shortest and longest rising clock path
-# That is the mean arrival of the partition's registers within 5 ps at every corner, which its
-# own port budgets count from. Balanced to the longest path instead (476 ps at SS against a
-# mean of 411), the top's registers and with them its port budgets stood 65 ps late, and the
-# slice inputs missed setup by 18 ps after the tree.
+# The partitions' registers' mean clock arrival, which the partition's views carry at their head
+# (flow/views.tcl); the partition's port budgets count from it. The view's latency midway between
+# its shortest and longest clock path came within 3 ps of it with SLVT leaves, but with RVT
+# register leaves and SLVT memory leaves the shortest path, to a memory, fell to give a midpoint
+# of 256.5 ps at SS against a mean near 272 (rel_slice_leaf_4). Balanced to the longest path (476
+# ps at SS against a mean of 411 in 1.0), the top's registers stood 65 ps late.
 proc view_latency {corner} {
   set handle [open [slice_liberty $corner]]
-  set text [read $handle]
+  set head [read $handle 200]
   close $handle
-  set values {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
-      error "[slice_liberty $corner] has no ${kind}_clock_tree_path"
-    }
-    lappend values $value
+  if {![regexp {mean register clock arrival: ([0-9.]+) ps} $head -> value]} {
+    error "[slice_liberty $corner] has no mean register clock arrival at its head"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 # Case analysis of the functional or the shift clock of the register domain

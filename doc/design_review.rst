@@ -170,7 +170,7 @@ The clocking change of release 1.1 (SLVT clock cells, the slice-edge budgets of 
    * - C5
      - The top's register groups sit at 591 ps at SS, against 329 + 276 = 605 ps for the partitions' mean register: a lead of 14 ps remains, because the view's midpoint latency (257 ps) now falls 19 ps short of the partition's own mean.
      - medium
-     - The balance target takes the partition's mean register, not the view's midpoint. Measured since: on rel_slice_clock_1's database, timed as the views are (clock port ideal, one corner), the mean register stands at 260.1 ps at SS, 3 ps above the midpoint. Sign-off's 276.2 ps counts from the driving cell that the port constraints put on ``clk``, which at the top is the trunk's last buffer, already inside the pins' arrival. The lead is therefore about 3 ps, not 14. Trial 1 of branch ``leaf_rvt`` writes the mean into the views and balances to it; not in main.
+     - The balance target takes the partition's mean register, not the view's midpoint. Measured since: on rel_slice_clock_1's database, timed as the views are (clock port ideal, one corner), the mean register stands at 260.1 ps at SS, 3 ps above the midpoint. Sign-off's 276.2 ps counts from the driving cell that the port constraints put on ``clk``, which at the top is the trunk's last buffer, already inside the pins' arrival. The lead is therefore about 3 ps, not 14. The views now carry that mean and the top balances to it (``flow/views.tcl``, ``flow/top/clocks.tcl``). With the memories' leaves in SLVT and the register leaves in RVT (rel_slice_leaf_4) the midpoint falls to 256.5 ps against a mean of 271.5 ps at SS, so the midpoint is no longer a usable stand-in.
      - The top's tree stage report against the views' mean register (``runs/leaf_rvt.rst``)
    * - C6
      - The north ports' 600 ps is 500 ps of top wire and a register, with nothing for the derates, which the lead used to cover on the inputs.

@@ -18,7 +18,7 @@ The changes
 
 The top's ECO stage (``make top-eco``) now runs three steps on the detailed route, each in a session of its own.
 
-1. ``flow/top/rebalance.tcl`` reads the detailed route's extraction at SS and moves each register group toward the tree stage's target (the partitions' clock pins plus the views' latency) by whole delay buffers at the tap's end of its chain. A late group loses buffers, an early one gains them. The changes go at the tap's end so that the tap's own net into the tree keeps its driver and its extracted parasitics.
+1. ``flow/top/rebalance.tcl`` reads the detailed route's extraction at SS and moves each register group toward the tree stage's target (the mean arrival at the partitions' clock pins plus the partitions' mean register behind the pin) by whole delay buffers at the tap's end of its chain. A late group loses buffers, an early one gains them. The changes go at the tap's end so that the tap's own net into the tree keeps its driver and its extracted parasitics.
 2. ``flow/top/hold.tcl`` repairs hold on the same extraction, one session for each corner and mode: the flow's constraints at FF (15 ps margin) and TT (10 ps), scan shift at SS (10 ps), TT (10 ps) and FF (15 ps). The margins allow for sign-off reading hold at FF about 5 ps under our extraction (rel_top_leafpos_1) and for the 10 ps that flat timing wants. Only new cells move in legalization.
 3. ``flow/top/eco.tcl`` routes globally once for every net, repairs setup and slew at SS in capture mode on the extraction with placement estimates for the new nets, and routes every signal net again. It fails on a router marker or an open net, as before.
 
@@ -87,7 +87,7 @@ The skew target is missed by 2 ps (94.0 ps against 92 ps in 1.0). The cause is t
 The top on the RVT-leaf partitions: rel_top_leaf_3
 --------------------------------------------------
 
-Branch ``lr_top`` at ``6b925a7`` with ``01184d8``, built from synthesis on rel_slice_leaf_3's views. The tree stage moved two ``clk_reg`` leaves to their registers (65.1 and 66.2 um from the farthest). Detailed routing again put ``core1`` ahead of its global-route estimate, and the rebalance took one buffer out of ``core0``, ``stage0``, ``stage1`` and the shift tap::
+Branch ``lr_top`` at ``6b925a7`` with ``01184d8``, built from synthesis on rel_slice_leaf_3's views, balanced to the views' midpoint latency (269.6 ps at SS, 2 ps under the mean register arrival of 271.8 ps that these views carry). The tree stage moved two ``clk_reg`` leaves to their registers (65.1 and 66.2 um from the farthest). Detailed routing again put ``core1`` ahead of its global-route estimate, and the rebalance took one buffer out of ``core0``, ``stage0``, ``stage1`` and the shift tap::
 
     slack SS: setup -16.5 ps (tns -24.7), hold 59.1 ps (tns 0.0)
     rebalanced: SS partition clock pins 322.5 ps, view latency 269.6 ps, core0 588.0, core1 595.2, stage0 589.2, stage1 590.9, reg 630.4, shift 588.9
@@ -95,3 +95,55 @@ Branch ``lr_top`` at ``6b925a7`` with ``01184d8``, built from synthesis on rel_s
     hold: 115 cells added on the extracted parasitics
     eco: 0 nets unrouted, 0 router markers
     slack FF: setup 122.0 ps (tns 0.0), hold 18.4 ps (tns 0.0)
+
+Sign-off of rel_top_leaf_3 ran in the partition's build folder, beside rel_slice_leaf_3's own sign-off, so ``levels`` passed and the power includes the partitions::
+
+    FAIL  record       19 of 20 items passed, 0 s
+            fail cell_area_um2: 2002.7, recorded as 2631.5 (within 52.6)
+    SIGNOFF FAIL rel_top (not signed off): 27 passed; failed: record; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` compares a trial's figures with release 1.0's recorded ones and fails on the cell area, which is the point of this release; a release run records instead. ``drc`` is the M4.W.3 ``tool:`` row (366 markers). Every other check passed: setup 0.0 ps at SS (the lockup latches borrow), hold +14.8 ps, clock-pin slew 24.0 ps, insertion 630 ps and skew 278 ps at SS, 17,372 placed cells with 8,513 ``BUFx2``, 2,002.7 um2 of cells, full-load power 389.0 mW (388.9 in 1.0, 394.7 in the first release run), clock power of the top's own cells 1.77 mW, drop 1.54%. Flat timing, the power ratios and the other own checks were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top sign-off)
+     - Release 1.0
+     - First release run of 1.1
+     - rel_top_rebalance_1
+     - rel_top_leaf_3
+   * - Setup at SS, hold at FF
+     - 0.0 ps (latch), +7.7 ps
+     - +9.1 ps, +5.6 ps
+     - +8.2 ps, +10.4 ps
+     - 0.0 ps (latch), +14.8 ps
+   * - Clock-pin slew at TT
+     - 57.8 ps
+     - 62.3 ps
+     - 21.9 ps
+     - 24.0 ps
+   * - Placed cells, cell area
+     - 25,848, 2,631.5 um2
+     - 17,744, 2,034.2 um2
+     - 18,759, 2,108.3 um2
+     - 17,372, 2,002.7 um2
+   * - ``BUFx2`` cells
+     - 16,357
+     - 8,841
+     - 9,848
+     - 8,513
+   * - Full-load power
+     - 388.9 mW
+     - 394.7 mW
+     - not comparable (no partition run)
+     - 389.0 mW
+   * - Router markers after detailed route and ECO
+     - not checked
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The views' latency after trial 4
+--------------------------------
+
+On rel_slice_leaf_4's views the midpoint between the shortest and the longest clock path fell to 256.5 ps at SS, while the registers' mean arrival, timed as the views are from an ideal clock port, is 271.5 ps. The shortest path now goes to a memory through an SLVT leaf. Balanced to the midpoint, the top's registers would stand 15 ps ahead of the partitions' registers, so commit ``9811a6a`` brings back trial 1's balance to the mean that the views carry (design review C5). A first build of the top on trial 4 had started on the midpoint; it was stopped after the rebalance step (target 575.4 ps at SS) and built again from the tree stage.

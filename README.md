@@ -59,7 +59,7 @@ Closed:
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
 * Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. Its trial routed clean but failed hold at FF in sign-off (-8.8 ps at 217 endpoints), since detailed routing moved the top's register groups up to 42 ps from their balance. The top's ECO stage now balances the groups again and repairs hold on the detailed route's extraction (section Release 1.1 in work). Trials of the flow at the head of main pass the top's `slack` and `clocks` in sign-off, but no release run has been made of it yet.
-* Targets of release 1.1 missed in the first release run: flat hold at FF (+5.6 ps, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps), the top's full-load power (394.7 mW against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). The partition of the flow at the head of main (rel_slice_leaf_4) meets its hold (+12.9 ps) and draws 47.9 mW, but its skew at SS is 94.0 ps, 2 ps over 1.0's 92 ps; flat timing and the power ratios have not been run on it (`runs/top_routed_balance.rst`).
+* Targets of release 1.1 missed in the first release run: flat hold at FF (+5.6 ps, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps), the top's full-load power (394.7 mW against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). The partition of the flow at the head of main (rel_slice_leaf_4) meets its hold (+12.9 ps) and draws 47.9 mW, but its skew at SS is 94.0 ps, 2 ps over 1.0's 92 ps. The top on trial 3's partitions came to 389.0 mW, 0.1 mW above 1.0. Flat timing and the power ratios have not been run on these trials (`runs/top_routed_balance.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:
@@ -118,11 +118,11 @@ Commit `a7beb06` moves any leaf of the top's trees that lies more than 30 um fro
 
 The SLVT clock cells cost about 1 mW a partition, almost all of it in the 577 leaf buffers (`runs/leaf_rvt.rst`). Trial 1 swapped the partition's leaves to RVT in its ECO stage, gave each hold endpoint under the ECO's margin a delay cell of its own before the repair, and balanced the top's registers to the views' mean register (design review C5). The partition's power fell from 48.6 to 47.9 mW and the top's from 394.7 to 389.2 mW, still 0.3 mW above release 1.0. Both levels failed sign-off on clock-pin slew at TT (the partition at one register, 61.8 ps; the top at the `clk_reg` leaf above, 74.4 ps), and the partition's hold at FF came to +7.8 ps at a writeback macro's data input. Trial 2 keeps a leaf in SLVT where RVT would pass 65 ps at its clock pins at SS and raises the ECO's hold margin to 15 ps. Its sign-off failed `electrical` alone, on one delay cell of the mending (347 ps of slew at SS, limit 320), placed at a macro's corner rather than at its pin, which commit `b363b4c` on the branch corrects (not built). Otherwise it meets the partition's targets: hold +12.4 ps at FF, setup +14.1 ps, clock-pin slew 50.4 ps at TT, 47.9 mW at full load (48.6 in the release run), insertion 288.1 ps; its skew at SS, 94.0 ps, is 2 ps over 1.0's. No top was built on it.
 
-Trial 3 (rel_slice_leaf_3) built `b363b4c` and passed sign-off, with hold +9.4 ps at FF at a bank macro's address input, whose leaf the ECO had swapped to RVT. Trial 4 (rel_slice_leaf_4, commit `557bef0`) keeps the memories' leaves in SLVT and passed sign-off with hold +12.9 ps at FF, setup +17.3 ps at SS, insertion 287.7 ps and skew 94.0 ps at SS, clock-pin slew 51.0 ps at TT, 47.9 mW at full load, 30,923 placed cells and 4,645.5 um2 of cells. The skew misses 1.0's 92 ps by 2 ps, because the one leaf kept in SLVT for slew clocks its registers about 16 ps ahead of the others. Branch `leaf_rvt` is merged into main with trial 4, and without trial 1's balance of the top to the views' mean register: that mean is timed from the clock port's driving cell, and balancing to it put the top's registers about 14 ps late (design review C5).
+Trial 3 (rel_slice_leaf_3) built `b363b4c` and passed sign-off, with hold +9.4 ps at FF at a bank macro's address input, whose leaf the ECO had swapped to RVT. Trial 4 (rel_slice_leaf_4, commit `557bef0`) keeps the memories' leaves in SLVT and passed sign-off with hold +12.9 ps at FF, setup +17.3 ps at SS, insertion 287.7 ps and skew 94.0 ps at SS, clock-pin slew 51.0 ps at TT, 47.9 mW at full load, 30,923 placed cells and 4,645.5 um2 of cells. The skew misses 1.0's 92 ps by 2 ps, because the one leaf kept in SLVT for slew clocks its registers about 16 ps ahead of the others. Branch `leaf_rvt` is merged into main with trial 4, together with trial 1's balance of the top to the mean register arrival that the views carry, timed as the views are (design review C5). With the memories' leaves in SLVT the views' midpoint latency falls to 256.5 ps at SS against a mean of 271.5 ps, so the midpoint would now put the top's registers 15 ps early.
 
 ### The top balanced and held on its detailed route
 
-Detailed routing moved the top's register groups away from the tree stage's balance: in two builds the trunk's branch to `core1` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The top's ECO stage now measures the groups on the detailed route's extraction and moves each toward its target by whole delay buffers at its tap (`flow/top/rebalance.tcl`), repairs hold on the same extraction in one session for each corner and mode (`flow/top/hold.tcl`), and then repairs setup and slew and routes every signal net again (`runs/top_routed_balance.rst`). On the leaf move's detailed route (rel_top_rebalance_1, the release run's partitions) the groups came out at 583.7 to 584.8 ps at SS against a target of 583.4 ps, and sign-off passed `slack` (setup +8.2 ps at SS, hold +10.4 ps at FF) and `clocks`, with 18,759 placed cells and 2,108.3 um2 of cells; it failed only `levels` and `record`, since that folder held no sign-off run of the partition, besides the M4.W.3 `tool:` row. The same flow on trial 3's partitions, built from synthesis (rel_top_leaf_3), routed with no marker after detailed routing and after the ECO, with hold +18.4 ps at FF in the flow's final report.
+Detailed routing moved the top's register groups away from the tree stage's balance: in two builds the trunk's branch to `core1` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The top's ECO stage now measures the groups on the detailed route's extraction and moves each toward its target by whole delay buffers at its tap (`flow/top/rebalance.tcl`), repairs hold on the same extraction in one session for each corner and mode (`flow/top/hold.tcl`), and then repairs setup and slew and routes every signal net again (`runs/top_routed_balance.rst`). On the leaf move's detailed route (rel_top_rebalance_1, the release run's partitions) the groups came out at 583.7 to 584.8 ps at SS against a target of 583.4 ps, and sign-off passed `slack` (setup +8.2 ps at SS, hold +10.4 ps at FF) and `clocks`, with 18,759 placed cells and 2,108.3 um2 of cells; it failed only `levels` and `record`, since that folder held no sign-off run of the partition, besides the M4.W.3 `tool:` row. The same flow on trial 3's partitions, built from synthesis and balanced to the views' midpoint (rel_top_leaf_3), routed with no marker after detailed routing and after the ECO. Its sign-off failed only `record`, which holds a trial's cell area against 1.0's recorded 2,631.5 um2, besides the M4.W.3 `tool:` row: hold +14.8 ps at FF, clock-pin slew 24.0 ps at TT, 17,372 placed cells, 2,002.7 um2 of cells and 389.0 mW at full load, still 0.1 mW above 1.0's 388.9. A top on trial 4's partitions, balanced to the mean register that the views carry, is being built.
 
 ## Release 1.0
 

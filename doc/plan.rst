@@ -346,6 +346,12 @@ The insertion delay of both levels costs the slice-edge paths through the derate
      - 62 ps
      - 34 ps
      - 25 ps (P = 249 ps)
+   * - RVT leaves, balanced on the detailed route (rel_top_leaf_4)
+     - 326 ps
+     - 288 ps
+     - 61 ps
+     - 33 ps
+     - 24 ps (P = 236 ps)
 
 The partition's slice-edge inputs keep 525 ps outside for setup: the top's 440 ps, about 40 ps of port buffer and stub at SS, and the top's share, 35 ps at the expected P of 350 ps, with 10 ps to spare. For hold they count from 15 ps before the mean register: the port buffer and stub give at least 10 ps at FF, against the top's share. The SLVT trunk scales less from SS to FF than the RVT one did (238 ps at FF for 329 ps at SS), so the pins also have a budget of 250 ps at FF, where the share is 25 ps. The first build leaves about 1 ps there by this count, and flat timing reads +11.4 ps at the inputs at FF. Two points of this derivation are open (design review, section Review of the shorter clock trees): the outputs keep 500 ps and a minimum of 0, and whether the partition's views already carry part of the top's share. The partition's own hold repair then places the delay that the top would otherwise add, and it places it where it also sees the setup of the same path. Release 1.0 carried no hold budget and gave the inputs their setup by a 40 ps lead of the top's registers instead, which cost the top about 8,100 delay cells on the inputs at FF.
 

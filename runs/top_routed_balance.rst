@@ -147,3 +147,34 @@ The views' latency after trial 4
 --------------------------------
 
 On rel_slice_leaf_4's views the midpoint between the shortest and the longest clock path fell to 256.5 ps at SS, while the registers' mean arrival, timed as the views are from an ideal clock port, is 271.5 ps. The shortest path now goes to a memory through an SLVT leaf. Balanced to the midpoint, the top's registers would stand 15 ps ahead of the partitions' registers, so commit ``9811a6a`` brings back trial 1's balance to the mean that the views carry (design review C5). A first build of the top on trial 4 had started on the midpoint; it was stopped after the rebalance step (target 575.4 ps at SS) and built again from the tree stage.
+
+The top on trial 4's partitions: rel_top_leaf_4
+-----------------------------------------------
+
+Commit ``b15d4e8`` (main), built from the tree stage on rel_slice_leaf_4's views, whose head carries the mean register arrival (271.5 ps at SS, 211.0 at TT, 179.2 at FF). The tree stage moved two ``clk_reg`` leaves to their registers (67.0 and 37.9 um from the farthest). On the detailed route ``core1`` again came out early, and ``core0`` and ``stage0`` late::
+
+    slack SS: setup -3.9 ps (tns -6.1), hold 50.2 ps (tns 0.0)
+    rebalance: core0: 511 registers at 623.8 ps, target 598.0 ps, 21.5 ps a buffer, 9 delay buffers, -1
+    rebalance: core1: 696 registers at 585.3 ps, target 598.0 ps, 21.6 ps a buffer, 8 delay buffers, +1
+    rebalance: stage0: 72 registers at 625.4 ps, target 598.0 ps, 20.9 ps a buffer, 17 delay buffers, -1
+    rebalance: shift: 123 registers at 642.5 ps, target 598.0 ps, 22.5 ps a buffer, 7 delay buffers, -2
+    slack before FF rel_top_flow: setup 112.8 ps (tns 0.0), hold -0.1 ps (tns -0.1)
+    hold: 377 cells added on the extracted parasitics
+    eco: 0 nets unrouted, 0 router markers
+    skew: SS partition clock pins 326.4 ps, view latency 271.5 ps, core0 603.2, core1 606.7, stage0 604.6, stage1 607.2, reg 634.4, shift 601.0
+    slack FF: setup 118.8 ps (tns 0.0), hold 18.4 ps (tns 0.0)
+
+It has 18,021 placed cells with 8,974 ``BUFx2``, and 2,070.4 um2 of cells; with eight partitions of 4,645.5 um2 the block comes to 39,234 um2, 932 um2 less than release 1.0.
+
+A variant with the tree and global route stages repairing hold to 10 ps rather than 20 and 25 ps, since the ECO stage now repairs on the extraction, was built beside it (rel_top_leaf_4_margin, not committed). It put 574 hold buffers in before routing against 1,223, and the ECO stage 829 against 379, for 17,820 placed cells and 2,056.8 um2 (201 cells and 13.6 um2 fewer). Its hold at FF in the flow's final report fell to +9.3 ps against +18.4, since the ECO's full re-route loses a few ps against its repair's margin, so the early margins stay as they were. It was not signed off.
+
+Its sign-off failed ``slack`` on one path, in func, capture and bist at SS::
+
+    fail setup/func/SS: -0.00288 ns (at least 0), g_scan_partition[7].g_scan_chain[0].u_lockup.u_latch/Q to u_release.entry_scope[0][2]_reg/SI; 1 of 7528 endpoints miss, by 0.00288 ns in all
+
+The path is a scan stitch from the east partition's lockup latch, which opens on the falling edge, to a flop of the ``core0`` group about 700 um away, through ten RVT ``BUFx12f`` repeaters (678 ps). The rebalance took one delay buffer out of ``core0``, so the flop's clock came 21 ps earlier. The ECO's setup repair did not report it: its worst slack is the lockup latches' borrowing, 0.0 ps, and the path came out of the ECO's full re-route at -2.9 ps. Our own timing of the final database, with the extraction read ahead of the constraints, gives the same -2.88 ps as sign-off.
+
+The ECO stage now ends with a last step: the routed database is extracted again and every RVT or LVT cell on a path under 5 ps of setup slack at SS, latch inputs aside, goes to SLVT (``flow/top/vt_swap.tcl``). The Vt flavours share one layout, so nothing is placed or routed again. On rel_top_leaf_4's ECO database it swapped the ten repeaters::
+
+    vt: setup -2.9 ps at SS before
+    vt: round 0, 10 cells to SLVT, setup 0.0 ps

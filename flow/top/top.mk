@@ -92,7 +92,7 @@ $(TOP_BUILD)/6_2_global_route.stamp: FORCE
 $(TOP_BUILD)/6_3_detail_route.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_route.tcl flow/route_check.tcl
 $(TOP_BUILD)/6_4_eco.stamp: FORCE
-	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/hold.tcl flow/top/rebalance.tcl flow/route_check.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/eco.tcl flow/top/hold.tcl flow/top/rebalance.tcl flow/top/vt_swap.tcl flow/route_check.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/final.tcl flow/top/report.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_final.gds.stamp: FORCE
@@ -167,7 +167,7 @@ $(TOP_BUILD)/6_3_detail_route.odb: $(TOP_BUILD)/6_2_global_route.odb $(TOP_BUILD
 	@grep -E "^(route:|antenna)" $(TOP_LOGS)/6_3_detail_route.log
 
 # Register groups balanced and hold repaired on the extracted detailed route, then the timing and
-# slew ECO on the routed database
+# slew ECO on the routed database, and the last setup misses to SLVT on its extraction
 $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_detail_route.odb $(TOP_BUILD)/6_4_eco.stamp
 	$(call top_stage,IN_DB=$< REPORT_CORNER=SS $(TOP_OPENROAD) flow/top/report.tcl,6_3_detail_route_SS)
 	@grep -E "^slack" $(TOP_LOGS)/6_3_detail_route_SS.log
@@ -175,9 +175,13 @@ $(TOP_BUILD)/6_4_eco.odb: $(TOP_BUILD)/6_3_detail_route.odb $(TOP_BUILD)/6_4_eco
 	  $(TOP_OPENROAD) flow/top/rebalance.tcl,6_4_eco_rebalance)
 	@grep -E "^(rebalance|before|rebalanced|slack)" $(TOP_LOGS)/6_4_eco_rebalance.log
 	$(call top_hold,$(TOP_BUILD)/6_4_eco_rebalance.odb,$(TOP_BUILD)/6_4_eco_hold.odb,6_4_eco,IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef,$(TOP_ECO_HOLD_SESSIONS))
-	$(call top_stage,IN_DB=$(TOP_BUILD)/6_4_eco_hold.odb IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef OUT_DB=$@ \
+	$(call top_stage,IN_DB=$(TOP_BUILD)/6_4_eco_hold.odb IN_SPEF=$(TOP_BUILD)/6_3_detail_route_SS.spef OUT_DB=$(TOP_BUILD)/6_4_eco_routed.odb \
 	  ROUTE_DRC=$(TOP_BUILD)/reports/6_3_route_drc.rpt REPORT_DIR=$(TOP_BUILD)/reports $(TOP_OPENROAD) flow/top/eco.tcl,6_4_eco)
 	@grep -E "^(slack|eco:)" $(TOP_LOGS)/6_4_eco.log
+	$(call top_stage,IN_DB=$(TOP_BUILD)/6_4_eco_routed.odb REPORT_CORNER=SS $(TOP_OPENROAD) flow/top/report.tcl,6_4_eco_routed_SS)
+	$(call top_stage,IN_DB=$(TOP_BUILD)/6_4_eco_routed.odb IN_SPEF=$(TOP_BUILD)/6_4_eco_routed_SS.spef OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/vt_swap.tcl,6_4_eco_vt)
+	@grep -E "^vt:" $(TOP_LOGS)/6_4_eco_vt.log
 
 # Fill, the final database, DEF and netlist; timing on extracted parasitics, a session a corner
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_4_eco.odb $(TOP_BUILD)/6_final.stamp

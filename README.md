@@ -59,7 +59,7 @@ Closed:
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 
 * Release 1.1 is not made. Its first release run (commit `15c0bb3`) failed the top's sign-off on `clocks`: a leaf buffer of the top's `clk_reg` tree stood 70.7 um from its five registers, and `exact_request[0]_reg/CLK` saw 62.3 ps at TT (limit 60). Commit `a7beb06` moves such a leaf to its registers in the top's tree stage. Its trial routed clean but failed hold at FF in sign-off (-8.8 ps at 217 endpoints), since detailed routing moved the top's register groups up to 42 ps from their balance. The top's ECO stage now balances the groups again and repairs hold on the detailed route's extraction (section Release 1.1 in work). Trials of the flow at the head of main pass the top's `slack` and `clocks` in sign-off, but no release run has been made of it yet.
-* Targets of release 1.1 missed in the first release run: flat hold at FF (+5.6 ps, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps), the top's full-load power (394.7 mW against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). The partition of the flow at the head of main (rel_slice_leaf_4) meets its hold (+12.9 ps) and draws 47.9 mW, but its skew at SS is 94.0 ps, 2 ps over 1.0's 92 ps. The top on trial 3's partitions came to 389.0 mW, 0.1 mW above 1.0. Flat timing and the power ratios have not been run on these trials (`runs/top_routed_balance.rst`).
+* Targets of release 1.1 missed in the first release run: flat hold at FF (+5.6 ps, on a scan input between two of the top's registers, and +8.1 ps at the slice-edge inputs, against 10 ps), the partition's own hold at FF (+9.7 ps against 10 ps), the top's full-load power (394.7 mW against 388.9 mW in 1.0) and the idle and report-only power ratios (7.2% and 38.6% for the partition, 11.2% and 39.6% for the top, against 6.3%, 37.1%, 10.1% and 37.7% in 1.0). The partition of the flow at the head of main (rel_slice_leaf_4) meets its hold (+12.9 ps) and draws 47.9 mW, but its skew at SS is 94.0 ps, 2 ps over 1.0's 92 ps. The tops on trials 3 and 4 came to 389.0 and 389.2 mW, 0.1 and 0.3 mW above 1.0. These two misses stand in `signoff/pending` under keys of their own (`rel_top_full_load_power`, `rel_slice_clock_skew`) with their best figures and causes, since three builds each have missed them. Flat timing and the power ratios have not been run on these trials (`runs/top_routed_balance.rst`).
 * `rel_top` DRC rule M4.W.3, a `tool:` row: the top's DRC reads the macros inside the partition's GDS as empty cells, while the partition's own DRC reads them as their LEF pins, so the M4 pads of the partition's vias onto those pins stand alone. Sign-off 1.6d still reads it so in the release run. `make own-nested-macro-pins` stands in for the rule and finds all 366 markers on those pins, and all 374 in the first build of release 1.1.
 
 Known weaknesses, found by the benches, the probes or by reasoning:

@@ -178,3 +178,14 @@ The ECO stage now ends with a last step: the routed database is extracted again 
 
     vt: setup -2.9 ps at SS before
     vt: round 0, 10 cells to SLVT, setup 0.0 ps
+
+With the swapped database through the final stage (rel_top_leaf_4_vt, built from rel_top_leaf_4's ECO database with commit ``a6e705f``'s last step), sign-off passed ``slack`` (60 of 60).
+
+Flat timing (``make own-flat-timing``) on rel_top_leaf_4's sign-off runs, before the swap, read::
+
+    edge func SS: inputs setup 19.7 ps (sl7_tagr_scope[111] to u_slice7/u_walker.g_entry[3].mask[54]_reg/D)
+    FAIL func SS: setup WNS -2.8 ps, hold WNS 49.4 ps
+    edge func FF: inputs hold 13.0 ps (sl3_tagr_dirty[60] to u_slice3/u_walker.g_entry[1].mask[60]_reg/D)
+    PASS func FF: setup WNS 193.4 ps, hold WNS 12.9 ps
+
+It failed on the same scan stitch at SS in func, capture and bist, and passed at FF in every mode with hold +12.9 ps, +13.0 ps at the slice-edge inputs. Every sink of both levels lies between 283.3 and 709.7 ps at SS (440.2 to 1,079.2 ps in 1.0). The other own checks were not run on these trials.

@@ -179,7 +179,9 @@ The ECO stage now ends with a last step: the routed database is extracted again 
     vt: setup -2.9 ps at SS before
     vt: round 0, 10 cells to SLVT, setup 0.0 ps
 
-With the swapped database through the final stage (rel_top_leaf_4_vt, built from rel_top_leaf_4's ECO database with commit ``a6e705f``'s last step), sign-off passed ``slack`` (60 of 60).
+.. image:: rel_top_leaf_4_vt_routed.png
+
+The routed top of rel_top_leaf_4_vt (``make top-image-routed``). With the swapped database through the final stage (rel_top_leaf_4_vt, built from rel_top_leaf_4's ECO database with commit ``a6e705f``'s last step), sign-off passed ``slack`` (60 of 60).
 
 Flat timing (``make own-flat-timing``) on rel_top_leaf_4's sign-off runs, before the swap, read::
 

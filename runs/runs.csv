@@ -40,4 +40,4 @@ rel_slice_leaf_3,2026-12-27,b363b4c,partition,6_final,22.9,0,9.4,0,0,4656.3,54.2
 rel_slice_leaf_4,2026-12-27,557bef0,partition,6_final,17.3,0,12.9,0,0,4645.5,54.1,"RVT-leaf trial 4, memories' leaves in SLVT, from rel_slice_clock_1's detailed route: SIGNOFF PASS; insertion 287.7 ps, skew 94.0 ps at SS (one leaf kept SLVT for slew); clock-pin slew 51.0 ps; 47.9 mW; 30923 placed cells"
 rel_top_leaf_3,2026-12-27,6b925a7+01184d8,top,6_final,0.0,0,14.8,0,366,2002.7,86.4,"top from synthesis on rel_slice_leaf_3's views with the ECO stage's rebalance and hold sessions, balanced to the views' midpoint: sign-off FAIL on record alone (cell area against 1.0's recorded figure) besides the M4.W.3 tool row; setup 0.0 ps is latch borrowing; power 389.0 mW; 17372 placed cells; clock-pin slew 24.0 ps; 0 router markers after detailed route and ECO"
 rel_top_leaf_4,2026-12-27,b15d4e8,top,6_final,-2.9,-2.9,,0,,2070.4,86.4,"top from the tree stage on rel_slice_leaf_4's views, balanced to the mean register that the views carry: sign-off slack FAILS setup by 2.9 ps at SS in func, capture and bist (east partition's lockup latch to u_release.entry_scope[0][2]_reg/SI through ten RVT repeaters); flow's final report hold +18.4 ps at FF; 18021 placed cells; 0 router markers after detailed route and ECO"
-rel_top_leaf_4_vt,2026-12-27,a6e705f,top,6_final,,,14.8,0,,2070.4,86.4,"rel_top_leaf_4's ECO database through the ECO stage's last Vt swap (ten repeaters of the failing scan stitch to SLVT) and the final stage: sign-off slack passes 60 of 60; see runs/top_routed_balance.rst for the rest of the run"
+rel_top_leaf_4_vt,2026-12-27,a6e705f,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,"rel_top_leaf_4's ECO database through the ECO stage's last Vt swap (ten repeaters of the failing scan stitch to SLVT) and the final stage: sign-off FAIL on record alone (trial cell area against 1.0's recorded figure) besides the M4.W.3 tool row (392); setup 0.0 ps is latch borrowing; power 389.2 mW; clock-pin slew 21.3 ps; 18021 placed cells"

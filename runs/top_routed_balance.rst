@@ -181,7 +181,13 @@ The ECO stage now ends with a last step: the routed database is extracted again 
 
 .. image:: rel_top_leaf_4_vt_routed.png
 
-The routed top of rel_top_leaf_4_vt (``make top-image-routed``). With the swapped database through the final stage (rel_top_leaf_4_vt, built from rel_top_leaf_4's ECO database with commit ``a6e705f``'s last step), sign-off passed ``slack`` (60 of 60).
+The routed top of rel_top_leaf_4_vt (``make top-image-routed``). With the swapped database through the final stage (rel_top_leaf_4_vt, built from rel_top_leaf_4's ECO database with commit ``a6e705f``'s last step), sign-off passed ``slack`` (60 of 60) and every other check but two::
+
+    FAIL  record       19 of 20 items passed, 0 s
+            fail cell_area_um2: 2070.4, recorded as 2631.5 (within 52.6)
+    SIGNOFF FAIL rel_top (not signed off): 27 passed; failed: record; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``record`` holds a trial's cell area against release 1.0's recorded figure, as in rel_top_leaf_3, and ``drc`` is the M4.W.3 ``tool:`` row, with 392 markers here (366 and 374 in earlier builds); ``make own-nested-macro-pins`` was not run on this layout. Its figures: setup 0.0 ps at SS (the lockup latches borrow), hold +14.8 ps at FF, clock-pin slew 21.3 ps at TT, insertion 634 ps and skew 292 ps at SS, 18,021 placed cells, 2,070.4 um2 of cells, full-load power 389.2 mW (clock power of the top's own cells 1.77 mW), drop 1.54%.
 
 Flat timing (``make own-flat-timing``) on rel_top_leaf_4's sign-off runs, before the swap, read::
 

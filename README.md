@@ -122,7 +122,7 @@ Trial 3 (rel_slice_leaf_3) built `b363b4c` and passed sign-off, with hold +9.4 p
 
 ### The top balanced and held on its detailed route
 
-Detailed routing moved the top's register groups away from the tree stage's balance: in two builds the trunk's branch to `core1` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The top's ECO stage now measures the groups on the detailed route's extraction and moves each toward its target by whole delay buffers at its tap (`flow/top/rebalance.tcl`), repairs hold on the same extraction in one session for each corner and mode (`flow/top/hold.tcl`), and then repairs setup and slew and routes every signal net again (`runs/top_routed_balance.rst`). On the leaf move's detailed route (rel_top_rebalance_1, the release run's partitions) the groups came out at 583.7 to 584.8 ps at SS against a target of 583.4 ps, and sign-off passed `slack` (setup +8.2 ps at SS, hold +10.4 ps at FF) and `clocks`, with 18,759 placed cells and 2,108.3 um2 of cells; it failed only `levels` and `record`, since that folder held no sign-off run of the partition, besides the M4.W.3 `tool:` row. The same flow on trial 3's partitions, built from synthesis and balanced to the views' midpoint (rel_top_leaf_3), routed with no marker after detailed routing and after the ECO. Its sign-off failed only `record`, which holds a trial's cell area against 1.0's recorded 2,631.5 um2, besides the M4.W.3 `tool:` row: hold +14.8 ps at FF, clock-pin slew 24.0 ps at TT, 17,372 placed cells, 2,002.7 um2 of cells and 389.0 mW at full load, still 0.1 mW above 1.0's 388.9. The top on trial 4's partitions, balanced to the mean register that the views carry (rel_top_leaf_4, the flow of commit `b15d4e8`), routed with no marker after detailed routing and after the ECO, with 18,021 placed cells and 2,070.4 um2 of cells (block 39,234 um2, 932 um2 under 1.0). Its sign-off failed `slack` by 2.9 ps at SS on a scan stitch from the east partition's lockup latch to a `core0` flop 700 um away, which the ECO's repair did not report behind the latches' borrowing. The ECO stage now ends by swapping the cells of such paths to SLVT on its own extraction (`flow/top/vt_swap.tcl`), which needs no new placement or routing; on rel_top_leaf_4's ECO database it swapped the path's ten repeaters, and sign-off of the result (rel_top_leaf_4_vt) passed `slack`, 60 of 60. Flat timing on rel_top_leaf_4 passed at FF in every mode with hold +12.9 ps, +13.0 ps at the slice-edge inputs, and +19.7 ps of setup at the slice-edge inputs at SS, and failed only on that path at SS. Every sink of both levels lies between 283.3 and 709.7 ps at SS (440.2 to 1,079.2 ps in 1.0). The next release run is to be started from the head of main at the start of a session: every stage of its flow has now run on this machine, but never in one build.
+Detailed routing moved the top's register groups away from the tree stage's balance: in two builds the trunk's branch to `core1` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The top's ECO stage now measures the groups on the detailed route's extraction and moves each toward its target by whole delay buffers at its tap (`flow/top/rebalance.tcl`), repairs hold on the same extraction in one session for each corner and mode (`flow/top/hold.tcl`), and then repairs setup and slew and routes every signal net again (`runs/top_routed_balance.rst`). On the leaf move's detailed route (rel_top_rebalance_1, the release run's partitions) the groups came out at 583.7 to 584.8 ps at SS against a target of 583.4 ps, and sign-off passed `slack` (setup +8.2 ps at SS, hold +10.4 ps at FF) and `clocks`, with 18,759 placed cells and 2,108.3 um2 of cells; it failed only `levels` and `record`, since that folder held no sign-off run of the partition, besides the M4.W.3 `tool:` row. The same flow on trial 3's partitions, built from synthesis and balanced to the views' midpoint (rel_top_leaf_3), routed with no marker after detailed routing and after the ECO. Its sign-off failed only `record`, which holds a trial's cell area against 1.0's recorded 2,631.5 um2, besides the M4.W.3 `tool:` row: hold +14.8 ps at FF, clock-pin slew 24.0 ps at TT, 17,372 placed cells, 2,002.7 um2 of cells and 389.0 mW at full load, still 0.1 mW above 1.0's 388.9. The top on trial 4's partitions, balanced to the mean register that the views carry (rel_top_leaf_4, the flow of commit `b15d4e8`), routed with no marker after detailed routing and after the ECO, with 18,021 placed cells and 2,070.4 um2 of cells (block 39,234 um2, 932 um2 under 1.0). Its sign-off failed `slack` by 2.9 ps at SS on a scan stitch from the east partition's lockup latch to a `core0` flop 700 um away, which the ECO's repair did not report behind the latches' borrowing. The ECO stage now ends by swapping the cells of such paths to SLVT on its own extraction (`flow/top/vt_swap.tcl`), which needs no new placement or routing; on rel_top_leaf_4's ECO database it swapped the path's ten repeaters, and sign-off of the result (rel_top_leaf_4_vt) failed only `record` (a trial's cell area against 1.0's recorded figure) besides the M4.W.3 `tool:` row (392 markers), with hold +14.8 ps at FF, clock-pin slew 21.3 ps at TT and 389.2 mW. Flat timing on rel_top_leaf_4 passed at FF in every mode with hold +12.9 ps, +13.0 ps at the slice-edge inputs, and +19.7 ps of setup at the slice-edge inputs at SS, and failed only on that path at SS. Every sink of both levels lies between 283.3 and 709.7 ps at SS (440.2 to 1,079.2 ps in 1.0). The next release run is to be started from the head of main at the start of a session: every stage of its flow has now run on this machine, but never in one build.
 
 ## Release 1.0
 

@@ -142,7 +142,7 @@ Both levels are timed with 5% on-chip variation on cells and nets. Setup is sign
 
 ``clk_reg`` does not leave the block, but its phase does. ``reg_phase`` is a core-clock output from a register, high in exactly those ``clk`` cycles that end with a rising edge of ``clk_reg``. An AXI4-Lite master on ``clk`` changes the ``s_axil_`` inputs only after an edge at which it sampled ``reg_phase`` high, and samples the ``s_axil_`` outputs at the same edges (interface specification, section Clocks and resets). In the constraints ``clk_reg`` is a generated clock, ``clk`` divided by two at the output of the clock multiplexer, and the AXI4-Lite budgets count from it. The master's side is therefore timed over two core periods.
 
-Sign-off reads the clock insertion delay of ``rel_top`` at SS as 871 ps, with 440 ps of skew, and 411 ps with 92 ps of skew inside a partition (release run of release 1.0). Across both levels, the clock reaches its sinks between 440.2 and 1,079.2 ps at SS (our flat timing script in the same run). The top's registers lead the partitions' mean register by 40 ps at SS, which gives the slice-edge inputs their setup.
+Sign-off reads the clock insertion delay of ``rel_top`` at SS as 634.4 ps, with 291.5 ps of skew, and 287.7 ps with 94.0 ps of skew inside a partition (release run of release 1.1). The partitions' clock pins lie at 326.4 ps at SS and 236.3 ps at FF. Across both levels, the clock reaches its sinks between 283.3 and 709.7 ps at SS (our flat timing script in the same run). The top's registers are balanced to the partitions' mean register, with no lead (release 1.0's top led by 40 ps, with the clock at 871 ps at the top and 411 ps in a partition).
 
 Port budgets
 ------------
@@ -200,7 +200,7 @@ A budget is the part of the cycle that lies outside the block's pins, given as t
 
 The table holds for func, capture and bist unless a row names its mode. In capture, ``test_mode`` bypasses the reset synchronizers and the reset pins act directly. The resets get shorter budgets than the 560 ps and 1,100 ps of ``rel_ready`` and the AXI4-Lite ready outputs, because those outputs follow the resets through logic.
 
-Inside the block, the partition's own constraints give its slice edge 500 ps outside its pins, the top's 440 ps plus about 60 ps for the top's port buffer, the stub across the south channel and the difference in clock arrival. Its north edge gets 600 ps, because those ports are registered at both ends across up to 500 ps of top wire.
+Inside the block, the partition's own constraints give its slice-edge inputs 525 ps outside its pins for setup, the top's 440 ps, about 40 ps for the top's port buffer and the stub across the south channel, and the top's share of the derates on the trunk; for hold they count from 15 ps before the partition's mean register. Its slice-edge outputs keep 500 ps. Its north edge gets 600 ps, because those ports are registered at both ends across up to 500 ps of top wire.
 
 Reset
 -----
@@ -292,9 +292,9 @@ Power and IR drop
 
 Full load is the bench's sustained workload, in which all eight partitions walk back-to-back releases while their slices offer a report every cycle. Sign-off takes its power in func mode over the walks. It takes the memories' power from their Liberty views, which lie far above the specification's figures, and its drop figures are pessimistic at the memories for that reason. Our power script gives the ratios. It takes the memories at the specification's figures (3.0 mW for a 256x64 bank and 1.2 mW for a 64x64 two-port memory enabled every cycle, 0.05 mW idle), weighted by each memory's enable duty in the run. The memory models are abstract and typical only, so any figure that includes the memories is an estimate.
 
-The specification allows a static drop of 3% on each rail at 1.25 times full-load power. That is 2.4% at full load, which we split into 0.6% inside a partition, from its M6 straps, and 1.8% in the top's grid, from the bumps. The two drops add, and our check ``make own-ir-total`` sums them at 1.25 times full load. On VDD that gives 1.25 x (1.54% + 0.286%) = 2.28%.
+The specification allows a static drop of 3% on each rail at 1.25 times full-load power. That is 2.4% at full load, which we split into 0.6% inside a partition, from its M6 straps, and 1.8% in the top's grid, from the bumps. The two drops add, and our check ``make own-ir-total`` sums them at 1.25 times full load. On VDD that gives 1.25 x (1.543% + 0.319%) = 2.33% in release 1.1.
 
-The figures below are those of the release run of release 1.0 (runs rel_slice_release_1_0 and rel_top_release_1_0, commit ``1c5a831``).
+The figures below are those of the release run of release 1.1 (runs rel_slice_release_1_1_2 and rel_top_release_1_1_2, commit ``b5ce510``).
 
 .. list-table::
    :header-rows: 1
@@ -307,33 +307,33 @@ The figures below are those of the release run of release 1.0 (runs rel_slice_re
      - Runs
    * - Full-load power (sign-off)
      - 
-     - 47.8 mW
-     - 388.9 mW
+     - 47.9 mW
+     - 389.2 mW
      - release run
    * - Idle cell power over full load
      - 15%
-     - 6.3%
-     - 10.1%
+     - 6.9%
+     - 11.3%
      - release run
    * - Report-only power over full load, memories included
      - 45%
-     - 37.1%
-     - 37.7%
+     - 37.6%
+     - 38.7%
      - release run
    * - Memory BIST power over full load
      - 100%
-     - 95.5%
-     - 93.1%
+     - 95.4%
+     - 93.9%
      - release run
    * - Static drop at full load (sign-off)
      - 0.6% and 1.8%
-     - 0.286% VDD, 0.300% VSS
-     - 1.54% VDD, 1.47% VSS
+     - 0.319% VDD, 0.315% VSS
+     - 1.54% VDD, 1.48% VSS
      - release run
    * - Drop from the bumps to a partition's cells at 1.25 times full load
      - 3%
      - 
-     - 2.28% VDD, 2.22% VSS
+     - 2.33% VDD, 2.24% VSS
      - release run
 
 The top's figures cover the whole block, partitions included. Our power script simulates the partitions as RTL inside the top, and their share of each top ratio comes from the partition bench's own windows.
@@ -395,16 +395,16 @@ Sign-off status
      - Run
      - Result
    * - ``rel_slice``
-     - rel_slice_release_1_0 (release 1.0, commit ``1c5a831``)
+     - rel_slice_release_1_1_2 (release 1.1, commit ``b5ce510``)
      - SIGNOFF PASS, every check in every mode and corner
    * - ``rel_top``
-     - rel_top_release_1_0 (release 1.0, commit ``1c5a831``, ECO stage included, on the partition of the same run with its derated views)
+     - rel_top_release_1_1_2 (release 1.1, commit ``b5ce510``, ECO stage included, on the partition of the same run with its derated views)
      - SIGNOFF OPEN, 28 checks passing and DRC rule M4.W.3 open
 
 Only SIGNOFF PASS counts as signed off, and the block as a whole is not. These items are open:
 
-* **DRC rule M4.W.3 at the top.** All 366 markers lie on the M4 pads of the partition's M4 to M5 vias on the memories' supply pins. The top's DRC reads the memories inside the partition's GDS as empty cells, and each pad then stands alone. The partition's own DRC reads the same memories as their LEF pins, into which the pads merge, and passes. This is the sign-off command's reading. It stands as a ``tool:`` row in ``signoff/pending``, and our check ``make own-nested-macro-pins`` stands in for the rule. It finds every marker on a memory supply pin inside a partition. A chip-level run of the same deck on this GDS will report the same markers.
+* **DRC rule M4.W.3 at the top.** All 392 markers (366 in release 1.0) lie on the M4 pads of the partition's M4 to M5 vias on the memories' supply pins. The top's DRC reads the memories inside the partition's GDS as empty cells, and each pad then stands alone. The partition's own DRC reads the same memories as their LEF pins, into which the pads merge, and passes. This is the sign-off command's reading. It stands as a ``tool:`` row in ``signoff/pending``, and our check ``make own-nested-macro-pins`` stands in for the rule. It finds every marker on a memory supply pin inside a partition. A chip-level run of the same deck on this GDS will report the same markers.
 
-Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. The slice-edge inputs have the least hold margin at FF (5.1 ps flat in every mode at ``sl2_rpt_sync``), so a chip that adds skew or delay between its own registers and these ports should time them flat.
+Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. Hold at FF is +12.9 ps flat in every mode, inside a partition, and +13.0 ps at the slice-edge inputs (5.1 ps in release 1.0). A chip that adds skew or delay between its own registers and the block's ports should time them flat.
 
 Two more limits apply to all figures here. Both levels' DRC runs the deck on a sample of windows (49 of 242 in the partition, 448 of 2,236 at the top), and a rule broken in a few places can pass unseen. The memory models are abstract and typical only. Their timing is typical with a doubled derate, and their power and the drop that it causes are estimates.

@@ -346,7 +346,7 @@ The insertion delay of both levels costs the slice-edge paths through the derate
      - 62 ps
      - 34 ps
      - 25 ps (P = 249 ps)
-   * - RVT leaves, balanced on the detailed route (rel_top_leaf_4)
+   * - RVT leaves, balanced on the detailed route (rel_top_leaf_4; release 1.1's release run built the same layout)
      - 326 ps
      - 288 ps
      - 61 ps

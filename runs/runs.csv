@@ -41,3 +41,7 @@ rel_slice_leaf_4,2026-12-27,557bef0,partition,6_final,17.3,0,12.9,0,0,4645.5,54.
 rel_top_leaf_3,2026-12-27,6b925a7+01184d8,top,6_final,0.0,0,14.8,0,366,2002.7,86.4,"top from synthesis on rel_slice_leaf_3's views with the ECO stage's rebalance and hold sessions, balanced to the views' midpoint: sign-off FAIL on record alone (cell area against 1.0's recorded figure) besides the M4.W.3 tool row; setup 0.0 ps is latch borrowing; power 389.0 mW; 17372 placed cells; clock-pin slew 24.0 ps; 0 router markers after detailed route and ECO"
 rel_top_leaf_4,2026-12-27,b15d4e8,top,6_final,-2.9,-2.9,,0,,2070.4,86.4,"top from the tree stage on rel_slice_leaf_4's views, balanced to the mean register that the views carry: sign-off slack FAILS setup by 2.9 ps at SS in func, capture and bist (east partition's lockup latch to u_release.entry_scope[0][2]_reg/SI through ten RVT repeaters); flow's final report hold +18.4 ps at FF; 18021 placed cells; 0 router markers after detailed route and ECO"
 rel_top_leaf_4_vt,2026-12-27,a6e705f,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,"rel_top_leaf_4's ECO database through the ECO stage's last Vt swap (ten repeaters of the failing scan stitch to SLVT) and the final stage: sign-off FAIL on record alone (trial cell area against 1.0's recorded figure) besides the M4.W.3 tool row (392); setup 0.0 ps is latch borrowing; power 389.2 mW; clock-pin slew 21.3 ps; 18021 placed cells"
+rel_slice_release_1_1_2,2026-12-27,b5ce510,partition,6_final,17.3,0,12.9,0,0,4645.5,54.1,"release 1.1's release run (make signoff RECORD=1 from a fresh clone): SIGNOFF PASS, 28 checks, lock included; every database byte for byte as rel_slice_leaf_4 up to the final DEF; insertion 287.7 ps, skew 94.0 ps at SS (92 in 1.0: missed); clock-pin slew 51.0 ps at TT; 47.9 mW, clock 3.13 mW; 30923 placed cells; 0 router markers after detailed route and ECO"
+rel_top_release_1_1_2,2026-12-27,b5ce510,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,"release 1.1's release run on the partitions above: SIGNOFF OPEN on the M4.W.3 tool row alone (392 markers, all on macro pins by make own-nested-macro-pins), 28 checks passing; databases byte for byte as rel_top_leaf_4 and rel_top_leaf_4_vt; partition clock pins 326.4 ps at SS; insertion 634.4 ps, skew 291.5 ps; clock-pin slew 21.3 ps; 18021 placed cells, 1602 hold buffers; 389.2 mW (388.9 in 1.0: missed); flat hold +12.9 ps at FF; every own check passed"
+rel_slice_skew_1,2026-12-27,b5ce510+,partition,6_4_eco,,,,,,,,"trial on rel_slice_leaf_4's detailed route: the leaf kept in SLVT for slew sized up in RVT; its clock pins read 78.2 ps at SS as BUFx12f, 89.8 as BUFx16f and 83.0 as BUFx24 (bound 65), so it went back to SLVT; stopped once printed, four threads, not committed"
+rel_slice_rebuild_1_0_power,2026-12-27,1c5a831,partition,6_final,,,,0,,4690.5,,"release 1.0's partition flow rebuilt on this machine beside the release run, for its clock power (sign-off power check alone): 47.825 mW, clock 2.986 mW; 31244 placed cells, as the rebuild on another machine and not release 1.0's 31256"

@@ -12,33 +12,33 @@ rel_slice,bench_sustained_end_ns,10990
 rel_slice,bench_sustained_start_ns,5805
 rel_slice,bench_wb_per_kcycle,993
 rel_slice,bench_wb_per_kcycle_one_sector,1000
-rel_slice,cell_area_um2,4691.8
+rel_slice,cell_area_um2,4645.51
 rel_slice,core_area_um2,21364.7
 rel_slice,die_area_um2,22721.5
 rel_slice,excepted_endpoints,0
 rel_slice,exceptions,12
-rel_slice,hold_slack_ns,0.006471
+rel_slice,hold_slack_ns,0.012907
 rel_slice,period_ns,1.25
-rel_slice,power_mw,47.8236
-rel_slice,setup_slack_ns,0.026659
+rel_slice,power_mw,47.9456
+rel_slice,setup_slack_ns,0.017277
 rel_slice,synth_cells,25927
 rel_slice,timed_endpoints,49791
-rel_slice,wire_length_um,214029
+rel_slice,wire_length_um,213367
 rel_top,bench_cycles,9073
 rel_top,bench_rpt_per_kcycle,999
 rel_top,bench_sustained_end_ns,11030
 rel_top,bench_sustained_start_ns,5869
 rel_top,bench_wb_per_kcycle,991
-rel_top,cell_area_um2,2631.46
+rel_top,cell_area_um2,2070.37
 rel_top,core_area_um2,212793
 rel_top,die_area_um2,220750
 rel_top,excepted_endpoints,20
 rel_top,exceptions,11
-rel_top,hold_slack_ns,0.007703
+rel_top,hold_slack_ns,0.014817
 rel_top,max_delays_ns,1.25
 rel_top,period_ns,1.25
-rel_top,power_mw,388.938
+rel_top,power_mw,389.219
 rel_top,setup_slack_ns,0
 rel_top,synth_cells,6941
 rel_top,timed_endpoints,40968
-rel_top,wire_length_um,245222
+rel_top,wire_length_um,240325

@@ -209,7 +209,7 @@ The top's full-load power is 389.2 mW against 388.9 mW in release 1.0: release 1
     release 1.0's flow, rebuilt:  power_mw 47.825, clock_power_mw 2.986, sequential 3.118, combinational 1.174, leakage 1.731
     release 1.1 (this run):       power_mw 47.946, clock_power_mw 3.125, sequential 3.114, combinational 1.159, leakage 1.741
 
-A partition draws 0.12 mW more, and its clock 0.14 mW more: the whole rise is clock power, from the SLVT upper levels of the tree that the 300 ps insertion budget needs. Eight partitions add 0.97 mW, 1.11 mW of it clock. The top's own cells fell by 0.70 mW (6.35 to 5.65 mW), with its hold buffers, so the block comes to +0.28 mW. The top's own clock power in release 1.0 was not recorded and not rebuilt.
+A partition draws 0.12 mW more, and its clock 0.14 mW more: the whole rise is clock power, from the SLVT upper levels of the tree that the 300 ps insertion budget needs. Eight partitions add 0.97 mW, 1.11 mW of it clock. The top's own cells fell by 0.70 mW (6.35 to 5.65 mW), with its hold buffers, so the block comes to +0.28 mW. The top's own clock power in release 1.0 was not recorded; a rebuild of release 1.0's top on that partition was started at low priority and had reached its ECO stage, without a result, when this record was written.
 
 The idle and report-only ratios are worse than 1.0's for the same reason: the clock runs in both windows. They stay inside the specification's limits (15% and 45%).
 

@@ -10,7 +10,7 @@ OWN_LEVELS := rel_slice rel_top
 # The specification's limit of SLVT cells (Sabahel-REL plan, section Vt)
 OWN_SLVT_LIMIT_PCT := 28
 OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing own-ir-total \
-  own-nested-macro-pins own-view-derates own-bist-netlist own-clock-stops
+  own-nested-macro-pins own-view-check own-bist-netlist own-clock-stops
 
 # Newest database of a level
 own_newest_db = $(shell ls -t build/$(1)/[0-9]_*.odb 2>/dev/null | head -1)
@@ -24,11 +24,13 @@ own_bad = mkdir -p $(OWN)/bad; \
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:%=%-bad) own-power-placed
 
-# The checks that read only the layouts and netlists, and those that read the sign-off runs of both levels
-# (full load, parasitics, drop, DRC markers); make signoff runs the first group beside the top's sign-off.
+# The checks that read only the layouts and netlists, those that read the sign-off runs of both levels
+# (full load, parasitics, drop, DRC markers), and those that read the hand-off's views; make signoff
+# runs the first group beside the top's sign-off.
 OWN_CHECKS_SIGNOFF := own-power own-flat-timing own-ir-total own-nested-macro-pins
-OWN_CHECKS_LAYOUT := $(filter-out $(OWN_CHECKS_SIGNOFF),$(OWN_CHECKS))
-.PHONY: own-checks-layout own-checks-signoff
+OWN_CHECKS_HANDOFF := own-view-check
+OWN_CHECKS_LAYOUT := $(filter-out $(OWN_CHECKS_SIGNOFF) $(OWN_CHECKS_HANDOFF),$(OWN_CHECKS))
+.PHONY: own-checks-layout own-checks-signoff own-checks-handoff
 
 run_own_checks = failed=; for check in $(1); do echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -42,6 +44,9 @@ own-checks-layout:
 
 own-checks-signoff:
 	@$(call run_own_checks,$(OWN_CHECKS_SIGNOFF))
+
+own-checks-handoff:
+	@$(call run_own_checks,$(OWN_CHECKS_HANDOFF))
 
 own-checks-bad:
 	@failed=; for check in $(OWN_CHECKS:%=%-bad); do echo "=== $$check"; \
@@ -143,20 +148,20 @@ own-nested-macro-pins:
 own-nested-macro-pins-bad:
 	@$(call own_bad,$(PYTHON) scripts/own/nested_macro_pins.py --damage,nested_macro_pins,^FAIL .* lie on no macro supply pin)
 
-# 9. The partition's timing views carry its derates: the slow view written again with every
-# derate widened by 0.05 must have larger setup and hold values
-OWN_VIEW_WIDER := $(OWN)/view_derates/rel_slice_SS.lib
-own-view-derates:
-	mkdir -p $(OWN)/view_derates
-	IN_DB=build/rel_slice/6_final.odb VIEW_CORNER=SS OUT_LIB=$(OWN_VIEW_WIDER) VIEW_DERATE_EXTRA=0.05 \
-	  IN_SPEF=build/signoff/rel_slice/parasitics/SS.spef $(OWN_OPENROAD) flow/views.tcl \
-	  > $(OWN)/view_derates/views_SS.log 2>&1 || { tail -20 $(OWN)/view_derates/views_SS.log; exit 1; }
-	$(PYTHON) flow/view_derates.py $(OWN_VIEW_WIDER).raw $(OWN_VIEW_WIDER).derates $(OWN_VIEW_WIDER)
-	$(PYTHON) scripts/own/view_derate_check.py build/rel_slice/views/rel_slice_SS.lib $(OWN_VIEW_WIDER)
+# 9. Each level's timing views against its final netlist and sign-off parasitics, port by port, the
+# late view for max analysis and the early one for min
+OWN_VIEW_FOLDER := build/handoff
+OWN_VIEW_EARLY := 1
+own-view-check:
+	$(PYTHON) scripts/own/view_check.py --views $(OWN_VIEW_FOLDER) $(if $(filter 1,$(OWN_VIEW_EARLY)),--early) \
+	  --out $(OWN)/view_check
 
-own-view-derates-bad:
-	@$(call own_bad,$(PYTHON) scripts/own/view_derate_check.py --damage build/rel_slice/views/rel_slice_SS.lib \
-	  build/rel_slice/views/rel_slice_SS.lib,view_derates,^FAIL only 0 of)
+# One input's setup 20 ps higher in a copy of the partition's slow view, and that view before its derates
+own-view-check-bad:
+	@$(call own_bad,$(PYTHON) scripts/own/view_check.py --views $(OWN_VIEW_FOLDER) --early --levels rel_slice --corners SS --damage cfg_enable \
+	  --out $(OWN)/bad/view_check,view_check,^FAIL rel_slice SS setup: .* at cfg_enable)
+	@$(call own_bad,$(PYTHON) scripts/own/view_check.py --views $(OWN_VIEW_FOLDER) --early --levels rel_slice --corners SS \
+	  --view build/rel_slice/views/rel_slice_SS.lib.raw --out $(OWN)/bad/view_check_raw,view_check_raw,^FAIL rel_slice SS setup: )
 
 # 10. Memory BIST through the top's ports on the final netlists of the top and its eight partitions
 OWN_BIST := $(OWN)/rel_top/bist_netlist

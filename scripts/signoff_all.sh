@@ -5,6 +5,11 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 
+# Machine, tools and checkout, for the run record
+echo "machine: $(lscpu | sed -n 's/^Model name: *//p'), $(nproc) CPUs, $(awk '/MemTotal/ {printf "%.1f GiB", $2 / 1048576}' /proc/meminfo) memory"
+echo "tools: $(yosys -V | head -1); OpenROAD $(openroad -version 2>&1 | head -1); $(signoff --version 2>&1 | head -1)"
+echo "checkout: $(git rev-parse --short HEAD)$(test -z "$(git status --porcelain)" || echo ', with uncommitted changes')"
+
 passed=0
 failed=0
 failures=""
@@ -78,8 +83,13 @@ join_steps
 # Own checks that read both levels' sign-off runs
 step own_checks_signoff top_signoff -- make own-checks-signoff
 
-# Hand-off folder for chip integration
+# Hand-off folder for chip integration, and the own checks that read its views
 step handoff top_gds -- make handoff
+step own_checks_handoff handoff -- make own-checks-handoff
+
+# Every stage's outputs against release 1.1's release run; a stage that parts fails nothing here
+step digests top_gds -- python3 scripts/stage_digests.py compare runs/release_1_1_digests.txt build
+grep -h -E "^(DIFFERENT|digests:)" build/signoff_all/digests.log | head -5 || true
 
 echo
 echo "failed steps:${failures:- none}"

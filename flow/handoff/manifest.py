@@ -27,6 +27,27 @@ def fail(message):
     sys.exit(1)
 
 
+def pin_ranges(names):
+    """Pin names with runs of bus bits joined: s_axil_wdata[8:31]."""
+    buses, singles = {}, []
+    for name in names:
+        found = re.match(r"^(.*)\[(\d+)\]$", name)
+        if found:
+            buses.setdefault(found[1], []).append(int(found[2]))
+        else:
+            singles.append(name)
+    for base, bits in buses.items():
+        bits.sort()
+        runs = [[bits[0], bits[0]]]
+        for bit in bits[1:]:
+            if bit == runs[-1][1] + 1:
+                runs[-1][1] = bit
+            else:
+                runs.append([bit, bit])
+        singles += [f"{base}[{low}]" if low == high else f"{base}[{low}:{high}]" for low, high in runs]
+    return sorted(singles)
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -87,13 +108,9 @@ def copies():
             command = signoff_command(spef) or signoff_command(spef.with_name("SS.spef"))
             rows.append((level, f"{level}/{level}_{corner}.spef", str(spef),
                          f"sign-off's extraction (signoff run signoff/{level}.toml): {command}"))
-        for mode in MODES:
-            rows.append((level, f"{level}/sdc/{level}_{mode}.sdc", None,
-                         f"flow/handoff/manifest.py: constraints/{level}_{mode}.sdc, the file that signoff/{level}.toml "
-                         f"names for mode {mode}, with the constraints/ files it sources written in"))
         for (mode, corner), path in effective_sdc(level).items():
             command = signoff_command(path.with_name("sta.log"))
-            rows.append((level, f"{level}/sdc/{level}_{mode}_{corner}.sdc", str(path),
+            rows.append((level, f"{level}/sdc/signoff/{level}_{mode}_{corner}.sdc", str(path),
                          f"sign-off's timing session of mode {mode} at {corner} (write_sdc after reading the mode's "
                          f"constraints on the final layout)" + (f": {command}" if command else "")))
     views = "build/rel_slice/views"
@@ -189,15 +206,6 @@ def consistency(out):
 
 def collect(out, record_folder):
     out = Path(out)
-    for level in LEVELS:
-        for mode in MODES:
-            lines, used = mode_sdc(level, mode)
-            target = out / level / "sdc" / f"{level}_{mode}.sdc"
-            target.parent.mkdir(parents=True, exist_ok=True)
-            header = [f"# {level} mode {mode}: constraints/{level}_{mode}.sdc as sign-off reads it, "
-                      f"in ps, with the constraints/ files it sources written in",
-                      "# at_mean_arrival comes from sign-off's sdc.tcl, which the port budgets source"]
-            target.write_text("\n".join(header + lines) + "\n")
     generators = {}
     sources = {}
     for level, name, source, generator in copies():
@@ -207,6 +215,11 @@ def collect(out, record_folder):
             shutil.copyfile(source, out / name)
             sources[name] = source
     recorded = steps(record_folder)
+    absent = [f"{level}/sdc/{level}_{mode}_{corner}.sdc" for level in LEVELS for mode in MODES for corner in CORNERS
+              if str(out / level / "sdc" / f"{level}_{mode}_{corner}.sdc") not in recorded
+              or not (out / level / "sdc" / f"{level}_{mode}_{corner}.sdc").exists()]
+    if absent:
+        fail(f"no hand-off SDC written by make handoff-sdc: {', '.join(absent)}")
 
     commit = git("rev-parse", "--short", "HEAD")
     tools = {"openroad": subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip(),
@@ -285,20 +298,23 @@ def view_notes(out):
         library = out / level / f"{level}_SS.lib"
         pins = re.findall(r'pin\("?([^")]+)"?\)\s*\{(.*?)\n    \}', library.read_text(), re.S)
         bare = sorted(name for name, body in pins if "timing" not in body and name not in RAILS)
-        groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in bare})
+        groups = pin_ranges(bare)
         if bare:
             notes.append(f"{library.name}: {len(bare)} of {len(pins)} pins have no timing arc: {', '.join(groups)}")
     notes += [
-        "rel_top_CORNER.lib is the functional mode (flow/handoff/rel_top_view.sdc). write_timing_model makes arcs "
-        "only to clocks defined on ports, so the pins on clk_reg (AXI4-Lite, rst_reg_n) have none: time them with "
-        "the netlist and SPEF. Pins held by case analysis have none either.",
-        "Both levels' Liberty views carry the level's on-chip variation in their setup and hold values "
+        "NAME_CORNER.lib is for max analysis and NAME_CORNER_early.lib for min analysis (read_liberty -max and -min); "
+        "they differ only in their clock-to-output tables, the early one holding the earliest arrivals. Every arc is "
+        "referred to clk. rel_top's views hold its functional mode (flow/handoff/rel_top_view.sdc); the arcs of its "
+        "AXI4-Lite ports and rst_reg_n are timed to clk_reg through the divider, so a chip's STA times the s_axil_ "
+        "pins over two core periods (integration notes, section Hand-off). The pins in flow/handoff/rel_top.untimed "
+        "have no timing path and no arc.",
+        "Both levels' views carry the level's on-chip variation in their setup and hold values "
         "(flow/view_derates.py). Clock to output is left to be derated as a cell arc.",
-        "sdc/NAME_MODE.sdc is in ps and needs sign-off's sdc.tcl for at_mean_arrival, which refers the port budgets "
-        "to the register nearest the mean clock arrival."]
+        "sdc/NAME_MODE_CORNER.sdc is in ps and reads in a plain sta at that corner. Each port budget counts from a "
+        "named register, the one that sign-off's timing session of that mode and corner chose with at_mean_arrival."]
     for level in LEVELS:
         if effective_sdc(level):
-            notes.append(f"sdc/{level}_MODE_CORNER.sdc is sign-off's resolved copy in ns, with those registers named.")
+            notes.append(f"sdc/signoff/{level}_MODE_CORNER.sdc is sign-off's resolved copy in ns, as write_sdc gave it.")
         else:
             notes.append(f"{level}: the sign-off run kept no resolved constraints (timing/MODE/CORNER/effective.sdc).")
         digests = {sha256(out / level / f"{level}_{corner}.spef") for corner in CORNERS}

@@ -49,6 +49,27 @@ def number(text, where):
     return value
 
 
+def pin_ranges(names):
+    """Pin names with runs of bus bits joined: s_axil_wdata[8:31]."""
+    buses, singles = {}, []
+    for name in names:
+        found = re.match(r"^(.*)\[(\d+)\]$", name)
+        if found:
+            buses.setdefault(found[1], []).append(int(found[2]))
+        else:
+            singles.append(name)
+    for base, bits in buses.items():
+        bits.sort()
+        runs = [[bits[0], bits[0]]]
+        for bit in bits[1:]:
+            if bit == runs[-1][1] + 1:
+                runs[-1][1] = bit
+            else:
+                runs.append([bit, bit])
+        singles += [f"{base}[{low}]" if low == high else f"{base}[{low}:{high}]" for low, high in runs]
+    return sorted(singles)
+
+
 def read_tables(path):
     tables, period = {}, None
     with open(path) as handle:
@@ -345,10 +366,10 @@ def main():
 
     if derates:
         print(f"arcs: inputs checked against write_timing_model to {worst_agreement[0]:.3f} ps")
-    groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in inserted_inputs + inserted_outputs})
+    groups = pin_ranges(inserted_inputs + inserted_outputs)
     print(f"arcs: {len(inserted_inputs)} inputs and {len(inserted_outputs)} outputs given arcs to clk: "
           f"{', '.join(groups) or 'none'}")
-    untimed_groups = sorted({re.sub(r"\[\d+\]$", "[*]", name) for name in untimed})
+    untimed_groups = pin_ranges(untimed)
     print(f"untimed: {len(untimed)} pins with no timing path: {', '.join(untimed_groups) or 'none'}")
     print(f"clock insertion: {'; '.join(clock_changes) if clock_changes else 'as written by write_timing_model'}")
     print(f"early: {replaced} clock-to-output delay tables moved to the earliest arrivals; write_timing_model's "

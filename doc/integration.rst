@@ -24,8 +24,8 @@ Hand-off
      - LEF
      - LEF
    * - Timing
-     - Liberty at SS, TT and FF, with the partition's on-chip variation in its setup and hold values
-     - Liberty at SS, TT and FF
+     - Liberty at SS, TT and FF, late and early, with the partition's on-chip variation in its setup and hold values
+     - Liberty at SS, TT and FF, late and early, with the top's on-chip variation in its setup and hold values
    * - Netlist
      - Final netlist, with and without supply pins
      - Final netlist, with and without supply pins
@@ -33,8 +33,8 @@ Hand-off
      - SPEF for each corner
      - SPEF for each corner
    * - Constraints
-     - SDC for the modes func, shift, capture and bist
-     - SDC for the modes func, shift, capture and bist
+     - SDC for each of the modes func, shift, capture and bist at SS, TT and FF
+     - SDC for each of the modes func, shift, capture and bist at SS, TT and FF
    * - Pins
      - The frozen slice-edge pin order
      - 
@@ -49,7 +49,22 @@ The memories (``fakeram_256x64`` and ``fakeregfile_64x64``) are empty cells in t
 
 The partition's timing views are written one corner a session from the parasitics of its sign-off run, with the clock as the only constraint (no driving cell, uncertainty or derate). OpenSTA's ``write_timing_model`` leaves ``set_timing_derate`` out of the setup and hold values. ``flow/view_derates.py`` therefore adds to each input's setup and hold values what the partition's own derates cost behind that pin. These derates are 5% on cells and nets and 10% on the memories, whose models are typical only. Behind ``tagr_scope[51]`` at SS, for example, they add 43.4 ps of setup and 35.5 ps of hold. Clock-to-output arcs are left as written, and the user must derate them as cell arcs, as ``rel_top`` does with its derates of 0.95 and 1.05.
 
-The mode constraints place the port budgets with ``at_mean_arrival``, a procedure that the sign-off command installs (``/opt/signoff/sdc.tcl``). It picks the clock pin of a register close to the level's mean clock arrival and refers the budgets to it (``-reference_pin``). A tool without that file needs the pin written in its place.
+Each level has two Liberty views a corner, ``NAME_CORNER.lib`` for max analysis and ``NAME_CORNER_early.lib`` for min analysis. In OpenSTA they are read as ``read_liberty -corner ss -max rel_top_SS.lib`` and ``read_liberty -corner ss -min rel_top_SS_early.lib``. The two differ only in their clock-to-output tables. ``write_timing_model`` keeps one table for each output edge, made from the latest arrival, so a single view gives the earliest arrival too late and hold at the chip's receivers too much margin. The early view moves each table down by the gap between that output's latest and earliest arrival on the routed net. The partition's late view is the file that the top's own flow and sign-off read.
+
+Every arc of both views is referred to ``clk``, the block's only clock pin. Those of the top's AXI4-Lite ports and ``rst_reg_n`` are timed to the registers on ``clk_reg`` through the divider, from the ``clk`` edge at which ``clk_reg`` rises. ``write_timing_model`` makes arcs only to clocks defined on ports, so ``flow/handoff/view_arcs.py`` writes these from the same session's slack figures, in the same way as the tool's own arcs (for every other input it gives back the tool's values exactly). Because a master on ``clk`` launches and samples the ``s_axil_`` ports only at the edges that ``reg_phase`` marks (interface specification, section Clocks and resets), a chip's STA must time the paths to and from these pins over two core periods, for example::
+
+    set_multicycle_path -setup 2 -through [get_pins u_rel/s_axil_*]
+    set_multicycle_path -hold 1 -through [get_pins u_rel/s_axil_*]
+
+The views hold the top in functional mode. ``test_mode`` and ``scan_en`` are static there, and their arcs are measured with the other pin held at 0, so that the register clock's multiplexer keeps its functional input. ``scan_en`` reaches every scan enable of the block through a slow tree, and its setup value (about 1.6 ns at SS) is far beyond one core period. The chip must hold both pins by case analysis in every mode, as our constraints do. Thirty-five pins of the top have no timing path and so no arc (``flow/handoff/rel_top.untimed``). ``s_axil_arprot`` and ``s_axil_awprot`` are not used, every writable register field lies in bits 7:0 so that only byte 0 of ``s_axil_wdata`` and its strobe are read, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` is 0 for OKAY and SLVERR alike.
+
+The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` give the insertion of ``clk`` over every sink of the level, rise and fall, the partitions' own insertion included. At SS the top's run from 290.4 to 660.1 ps for a rising edge and from 306.9 to 706.6 ps for a falling one. ``write_timing_model`` leaves a macro view's own insertion out, so its top view ended at the partitions' clock pins (350.8 and 377.6 ps). The sinks on ``clk_reg`` lie between 607 and 651 ps at SS, inside that range.
+
+The clock-to-output tables are indexed by the whole net at the port. Each output pin's ``capacitance`` is the block's own routed net, which the timer adds to the chip's load, so a table read at that total gives back the routed arrival. The resistance of the block's own net is not in the tables. Six outputs of the top have long nets to the north edge (``reg_phase`` 1.87 kOhm, ``rel_ready`` and ``relack_id[3:0]`` 1.2 to 1.3 kOhm, ``relack_valid`` 0.76 kOhm), and at 10 fF of chip load their arrival comes up to 19 ps later than the view gives (Elmore bound on the whole net's resistance). Every other output net of the top is under 0.6 kOhm and every one of the partition under 0.3 kOhm.
+
+``make own-view-check`` times every port of both levels' views against the same level's final netlist and sign-off parasitics at SS, TT and FF (see the plan, section Hand-off views).
+
+The hand-off SDC of each level, mode and corner (``sdc/NAME_MODE_CORNER.sdc``, in ps) is the mode's own constraints with the sourced files written in and each port budget's reference register written in by name, with the clocks propagated. The constraints in ``constraints/`` choose that register with ``at_mean_arrival``, a procedure that the sign-off command installs (``/opt/signoff/sdc.tcl``). It picks the register whose clock arrival lies nearest the level's mean, and so a different one at each corner (``u_release.tail_pointer[1]_reg`` at SS and ``report_count[124]_reg`` at FF for the top's ``clk_core`` in func). ``make handoff`` chooses it on the final layout one corner a session, as sign-off's timing sessions do, and checks that each hand-off SDC reads in a plain ``sta`` with the hand-off's netlists, views and parasitics alone and gives the same slack there as the project's own constraints, at every port and in the worst path, within 0.1 ps. We time one corner a session because OpenSTA with several corners loaded gave the top wrong figures (hold -202.2 ps at FF in func, against +14.8 ps one corner at a time). ``sdc/signoff/`` holds the sign-off runs' resolved copies in ns.
 
 Outline and pins
 ----------------
@@ -202,6 +217,8 @@ The table holds for func, capture and bist unless a row names its mode. In captu
 
 Inside the block, the partition's own constraints give its slice-edge inputs 525 ps outside its pins for setup, the top's 440 ps, about 40 ps for the top's port buffer and the stub across the south channel, and the top's share of the derates on the trunk; for hold they count from 15 ps before the partition's mean register. Its slice-edge outputs keep 500 ps. Its north edge gets 600 ps, because those ports are registered at both ends across up to 500 ps of top wire.
 
+Note that OpenSTA does not add a port's ``set_load`` to a net that has parasitics. A load under the net's own capacitance changes nothing, and a larger one takes the place of the whole net as a lumped load (on ``relack_id[1]`` at SS the driver sees 15.4 fF at 1.44 and at 11.52 fF of port load, and 23.0 fF with no wire delay at 23.04 fF). Sign-off and our own timing therefore read the output budgets without the chip's load on the long north nets and without the net's own wire on the short ones. Neither changes a verdict here. At SS in func the outputs of the top keep at least 366 ps of setup slack (``rel_ready``) and 108 ps of hold slack, and those of the partition at least 271 ps and 96 ps, while the load left out costs at most about 45 ps (``relack_id[1]``, 10 fF at about 3.2 ps per fF plus its wire).
+
 Reset
 -----
 
@@ -287,6 +304,8 @@ March C- takes 10 operations an address, and a run takes 4 x 2,560 + 640 = 10,88
 
 The top bench's memory BIST runs, one of them with a fault injected into a memory of each partition, pass on the RTL and in sign-off's gate-level simulation of the release run. Our own check ``make own-bist-netlist`` runs them on the top's final netlist with the partition's final netlist in all eight places, so that every one of the 104 memories is tested fault-free and with a stuck bit.
 
+That check drives the BIST procedure through the top's ports in the top bench's runs ``bist`` and ``bist_fault``, with the kit's cell models and our macro models. Every memory passes March C- in two fault-free runs, one from random and one from all-ones start values. Each memory also has one stuck bit in one of 16 fault runs, and each fault run places stuck bits in banks and writeback memories of five to eight partitions at once. In every run ``BIST_STATUS`` reads exactly the expected fail bits, and each faulty partition's ``bist_fail`` rises 4 cycles after the first read of the stuck bit, at the specification's bound. Verilator is two-state, so unknowns are checked by a four-state Icarus run of the same netlists, which covers only reset and the start of BIST.
+
 Power and IR drop
 -----------------
 
@@ -336,7 +355,7 @@ The figures below are those of the release run of release 1.1 (runs rel_slice_re
      - 2.33% VDD, 2.24% VSS
      - release run
 
-The top's figures cover the whole block, partitions included. Our power script simulates the partitions as RTL inside the top, and their share of each top ratio comes from the partition bench's own windows.
+The top's figures cover the whole block, partitions included. Our power script simulates the partitions as RTL inside the top, and their share of each top ratio comes from the partition bench's own windows. The script defines no clock in its power sessions, so every pin, the clock trees included, takes its activity from the waveform.
 
 Bumps and supply grid
 ---------------------
@@ -405,6 +424,6 @@ Only SIGNOFF PASS counts as signed off, and the block as a whole is not. These i
 
 * **DRC rule M4.W.3 at the top.** All 392 markers (366 in release 1.0) lie on the M4 pads of the partition's M4 to M5 vias on the memories' supply pins. The top's DRC reads the memories inside the partition's GDS as empty cells, and each pad then stands alone. The partition's own DRC reads the same memories as their LEF pins, into which the pads merge, and passes. This is the sign-off command's reading. It stands as a ``tool:`` row in ``signoff/pending``, and our check ``make own-nested-macro-pins`` stands in for the rule. It finds every marker on a memory supply pin inside a partition. A chip-level run of the same deck on this GDS will report the same markers.
 
-Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. Hold at FF is +12.9 ps flat in every mode, inside a partition, and +13.0 ps at the slice-edge inputs (5.1 ps in release 1.0). A chip that adds skew or delay between its own registers and the block's ports should time them flat.
+Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. Hold at FF is +12.9 ps flat in every mode, inside a partition, and +13.0 ps at the slice-edge inputs (5.1 ps in release 1.0). The partition's own sign-off reads the same +12.9 ps at FF (+6.5 ps in release 1.0). Note that flat timing can read hold inside a block a few ps worse than the block alone. A chip that adds skew or delay between its own registers and the block's ports should time them flat. The top's own flow and sign-off read the partitions' late views alone, so they time hold from a partition's outputs on its latest clock to output, up to 27.8 ps later than the earliest at SS and 14.9 ps at FF. Flat timing reads those paths on the partitions' netlists.
 
-Two more limits apply to all figures here. Both levels' DRC runs the deck on a sample of windows (49 of 242 in the partition, 448 of 2,236 at the top), and a rule broken in a few places can pass unseen. The memory models are abstract and typical only. Their timing is typical with a doubled derate, and their power and the drop that it causes are estimates.
+Two more limits apply to all figures here. Both levels' DRC runs the deck on a sample of windows (49 of 242 in the partition, 448 of 2,236 at the top), and a rule broken in a few places can pass unseen. Four more draws of each level on release 1.1's GDS found no marker of any rule but M4.W.3, and the five draws together covered 130 of the partition's 242 windows and 1,252 of the top's 2,236 (``runs/drc_draws/``). The memory models are abstract and typical only. Their timing is typical with a doubled derate, and their power and the drop that it causes are estimates.

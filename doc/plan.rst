@@ -304,9 +304,9 @@ The north strip holds the release front end and the AXI4-Lite register file at t
 
 The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. Every cell of the trunk, the taps and the top's own trees is SLVT. The budget for the partitions' clock pins is 420 ps at SS and 250 ps at FF.
 
-The top's registers are balanced to the partitions' registers, with no lead. The partitions' mean register arrival is the reference of their own port budgets. We take it as the mean arrival at the partition clock pins plus the midpoint of the view's shortest and longest clock path, which matches the partition's own mean within 5 ps at every corner. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup. The delay cells that bring the top's register groups to that point are SLVT too, so that they scale from SS to FF as the trunk and the partitions' trees do.
+The top's registers are balanced to the partitions' registers, with no lead. The partitions' mean register arrival is the reference of their own port budgets. We take it as the mean arrival at the partition clock pins plus the partition's mean register clock arrival, which the partition's timing views carry at their head, timed as the views are from an ideal clock pin. The midpoint of the view's shortest and longest clock path came within 3 ps of that mean while the leaves were SLVT, but with RVT register leaves and SLVT memory leaves the shortest path, to a memory, gave a midpoint of 256.5 ps at SS against a mean near 272 ps (rel_slice_leaf_4), which would have put the top's registers about 15 ps early. Balanced to the longest path instead, the top's port budgets stood 65 ps late at SS and the slice inputs missed setup. The delay cells that bring the top's register groups to that point are SLVT too, so that they scale from SS to FF as the trunk and the partitions' trees do.
 
-The tree stage balances the groups on placement estimates, and they stay within about 10 ps of each other through global routing. Detailed routing moves them: in two builds the trunk's branch to ``core1`` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The ECO stage therefore measures the groups again on the detailed route's extraction, moves each one toward the target by whole delay buffers at its tap (about 21 ps each at SS), and repairs hold on the same extraction before it repairs setup and routes every net again. The groups are balanced at SS. At FF the ``stage`` groups, with their 16 delay cells, sit about 20 ps earlier than ``core0``, and the slice-edge inputs take hold buffers for it.
+The tree stage balances the groups on placement estimates, and they stay within about 10 ps of each other through global routing. Detailed routing moves them: in two builds the trunk's branch to ``core1`` came out about 30 ps faster than its global route, and the group 40 ps ahead of the others. The ECO stage therefore measures the groups again on the detailed route's extraction, moves each one toward the target by whole delay buffers at its tap (about 21 ps each at SS), and repairs hold on the same extraction before it repairs setup and routes every net again. The groups are balanced at SS. At FF the ``stage`` groups, with their 16 delay cells, sit about 20 ps earlier than ``core0`` and the partitions' mean register, and the slice-edge inputs take hold buffers for it (978 in rel_top_rebalance_1, 377 in release 1.1's release run). The ECO's full re-route can still move a group by a few ps after the balance.
 
 Clock insertion and the slice edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +446,7 @@ With the 5% late derate, the 690 ps of a slice-edge input path allow about 655 p
 
 The north ports are registered at both ends. The 500 ps of top wire cover one segment of the broadcast pipeline, from the north strip to the middle of a half row (426 um) or from there to the farthest pin it serves (about 320 um), with buffers every 120 um. The top is timed with the partition's Liberty model, so a flat timing run across both levels (a script of ours) checks that the two budgets add up. The model is written one corner a session from the parasitics of the partition's sign-off run.
 
-OpenSTA's model writer leaves ``set_timing_derate`` out of the setup and hold values, so we correct the views after writing them. For each input, the partition's worst setup and hold slack, for a rising and for a falling input, is measured once without and once with the partition's own derates (5% on cells and nets, 10% on the macros), and the difference is added to that input's setup or hold values. At SS this adds at most 69 ps of setup (``scan_en``) and 39 ps of hold (``bist_addr``), and 43 ps of setup and 35 ps of hold at ``tagr_scope[51]``. Clock-to-output arcs are left as written, because the top derates them as its own cell arcs, and the partition's derated arrival at every output lies within 0.1 ps of 1.05 and 0.95 times the arc. A view written with every derate 0.05 wider must have larger setup and hold values throughout, which the own check ``make own-view-derates`` tests.
+OpenSTA's model writer leaves ``set_timing_derate`` out of the setup and hold values, so we correct the views after writing them. For each input, the partition's worst setup and hold slack, for a rising and for a falling input, is measured once without and once with the partition's own derates (5% on cells and nets, 10% on the macros), and the difference is added to that input's setup or hold values. At SS this adds at most 69 ps of setup (``scan_en``) and 39 ps of hold (``bist_addr``), and 43 ps of setup and 35 ps of hold at ``tagr_scope[51]``. Clock-to-output arcs are left as written, because the top derates them as its own cell arcs, and the partition's derated arrival at every output lies within 0.1 ps of 1.05 and 0.95 times the arc. The own check ``make own-view-check`` times every input of the views against the derated netlist (section Hand-off views), and fails on the view before this correction.
 
 IR drop
 ~~~~~~~
@@ -507,7 +507,44 @@ The first synthesis of ``rel_slice`` (flow of commit ``1b8ec49``) gave 26,331 ce
 
 The first synthesis of ``rel_top``, with the partitions as black boxes, gave 6,953 cells (927 um2) with 1,475 flops, 64 lockup latches and 8 clock gates. Placement adds 6,932 port buffers, one for each top port, for 14,651 cells. Those buffers are not counted against the estimate (see Cells), so the top's own logic is the 6,953 synthesized cells, about half of the 14,000 that the requirements give.
 
-The partition core came out at 206.064 by 103.680 um (sized at 53% before scan and hold cells), and 55.0% after routing. The top die is 1,717.632 by 128.520 um, with 4.32 um channels between the partitions.
+The partition core came out at 206.064 by 103.680 um (sized at 53% before scan and hold cells), and 55.0% after routing. The top die is 1,717.632 by 128.520 um, with 4.32 um channels between the partitions. Both outlines meet the specification's goals on ``die_area_um2``, with 22,721 um2 against 22,800 for ``rel_slice`` and 220,750 um2 against 221,000 for ``rel_top``.
+
+Flow
+----
+
+ECO stages
+~~~~~~~~~~
+
+Both levels end with an ECO stage on the routed database.
+
+The partition's ECO times its hold repair on global-route estimates once global routing is open for it. In rel_slice_clock_1 it ended its round at +12.4 ps, while a path of +5.3 ps on the extracted parasitics came out of the routed ECO untouched at +5.6 ps. The ECO therefore gives every endpoint under its margin on the extraction a delay cell of its own before the repair (200 in rel_slice_leaf_4).
+
+The top's setup at SS is 0.0 ps at its lockup latches, which borrow, and the ECO's setup repair does not see the paths behind that borrowing. In the trial rel_top_leaf_4 a scan stitch from the east partition's lockup latch to a ``core0`` flop 700 um away missed by 2.9 ps in sign-off. The top's ECO stage now ends by swapping the cells of paths under 5 ps at SS to SLVT, which took ten repeaters in release 1.1's release run.
+
+The partition's ECO routes the whole partition again from its guides, which takes about 40 minutes. We accept that because routing only the changed nets broke untouched nets in the router. The top's ECO does the same, after routing only the changed nets stopped twice at a pin without an access point, and it needs its parasitics from a session of their own.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Release 1.0's flow did not repeat exactly, and the first stage that parted was the clock tree stage, whose ``optimize_mirroring`` flipped two stacked delay cells in one run of a database and not in another (Sabahel-REL release notes, section Repeatability and rebuilds). The flow now leaves mirroring out of the tree stages. Its tree stage and the partition's detailed routing each gave the same database twice on our build machine, and each stage's digest stands in the make log.
+
+In release 1.1 every stage of both levels repeated on that machine. The release run built the same databases byte for byte as the trials rel_slice_leaf_4, rel_top_leaf_4 and rel_top_leaf_4_vt, the ECO stages included. Rebuilds of release 1.1 on another machine have not been made. Note that a rebuild of release 1.0's flow on our machine gave the other machine's partition (31,244 placed cells), not release 1.0's (31,256), so a layout built elsewhere may differ from the released one.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each level's Liberty views are written by ``write_timing_model`` from the final layout and sign-off's parasitics, one corner a session, and completed by ``flow/handoff/view_arcs.py``. It gives arcs to the pins that the tool leaves bare (the AXI4-Lite ports and ``rst_reg_n``, timed to ``clk_reg`` through the divider, and ``test_mode`` and ``scan_en``), the clock pin's insertion over every sink with the partitions' own, and an early view whose clock-to-output tables hold the earliest arrivals. The integration notes (section Hand-off) say how a chip reads them.
+
+``make own-view-check`` times each view against the same level's final netlist and sign-off parasitics at SS, TT and FF. Both sessions get an ideal clock on ``clk``, an input delay of 0 on every input and an output delay of 0 on every output, the level's derates and no added load, because OpenSTA does not add a port's load to a net with parasitics (integration notes, section Port budgets). For each port it compares the setup and hold slack of a rising and a falling input, the latest and earliest arrival of a rising and a falling output, and the clock pin's insertion.
+
+The tolerances follow from how the views are made. The setup and hold values and the clock tree paths are the same timer's figures on the same netlist and parasitics, written to 1e-5 ps, so a difference beyond rounding is an error in the view, and we allow 0.1 ps. An output's table is read at the capacitance of the block's own port net, which the pin carries and the timer adds. For the tables that ``write_timing_model`` makes, that gives back the routed arrival up to the linear interpolation between two index points a factor of two apart, which came to under 0.01 ps. The AXI4-Lite outputs' tables are timed with a lumped load, which leaves out the delay of the port net's own resistance, at most its R times C. The largest is 0.39 ps, on ``s_axil_rdata[0]`` (255 Ohm and 1.55 fF), so we allow 1 ps for arrivals. On release 1.1's layout the worst differences were 0.00 ps for setup, hold and insertion and 0.37 ps for arrivals (``s_axil_rdata[0]`` at SS, run handoff_1_2_views).
+
+Verification
+------------
+
+One mutant of ``rel_slice`` survives sign-off's bench on the default draw, and one more is equivalent. Sign-off's mutant run on the bench of commit ``2c14c64`` detects 28 of 30 and 20 of 20, where commit ``4ae3f6a`` left five survivors. The survivor keeps the filter clock branch running. No port can show that under any input, but the own check ``make own-clock-stops`` catches it on the RTL and on the netlists. The equivalent mutant (``zero_now``) rewrites the already zero row of the last sweep, which a one-off SymbiYosys proof of the bank confirms (design review, section Surviving mutants). The draws of ``--seed 2`` and ``--seed 3`` leave one other survivor each.
+
+The 7-cycle visibility bound (design review R12) is asserted in the slice bench at its worst case, which the saturation run builds explicitly: the filter branch is stopped, and both banks of the key miss with a dirty row to replace. The drop at zero must reach ``sts_exact`` within 8 cycles, one of them for the output register, and it measures 7 on the RTL and on both netlists. ``sts_exact`` is the only port where that timing shows, so the bound is checked through it.
 
 RTL freeze
 ----------

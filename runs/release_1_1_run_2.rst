@@ -204,7 +204,7 @@ Sign-off's figures unless named; release 1.0's are those of its release run (``r
 Power
 -----
 
-The top's full-load power is 389.2 mW against 388.9 mW in release 1.0: release 1.1 does not bring it down. To split the change, release 1.0's flow (commit ``1c5a831``) was built again on this machine to the partition's GDS, and sign-off's ``power`` check run on it alone. That rebuild is not release 1.0's layout (31,244 placed cells against 31,256; it equals the rebuild on another machine in section 1 of the README's known weaknesses), but its power, 47.82 mW, equals 1.0's recorded 47.82 mW to the hundredth::
+The top's full-load power is 389.2 mW against 388.9 mW in release 1.0: release 1.1 does not bring it down. To split the change, release 1.0's flow (commit ``1c5a831``) was built again on this machine to the partition's GDS, and sign-off's ``power`` check run on it alone. That rebuild is not release 1.0's layout (31,244 placed cells against 31,256; it equals the rebuild on another machine in the Sabahel-REL release notes, section Repeatability and rebuilds), but its power, 47.82 mW, equals 1.0's recorded 47.82 mW to the hundredth::
 
     release 1.0's flow, rebuilt:  power_mw 47.825, clock_power_mw 2.986, sequential 3.118, combinational 1.174, leakage 1.731
     release 1.1 (this run):       power_mw 47.946, clock_power_mw 3.125, sequential 3.114, combinational 1.159, leakage 1.741

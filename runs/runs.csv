@@ -45,3 +45,11 @@ rel_slice_release_1_1_2,2026-12-27,b5ce510,partition,6_final,17.3,0,12.9,0,0,464
 rel_top_release_1_1_2,2026-12-27,b5ce510,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,"release 1.1's release run on the partitions above: SIGNOFF OPEN on the M4.W.3 tool row alone (392 markers, all on macro pins by make own-nested-macro-pins), 28 checks passing; databases byte for byte as rel_top_leaf_4 and rel_top_leaf_4_vt; partition clock pins 326.4 ps at SS; insertion 634.4 ps, skew 291.5 ps; clock-pin slew 21.3 ps; 18021 placed cells, 1602 hold buffers; 389.2 mW (388.9 in 1.0: missed); flat hold +12.9 ps at FF; every own check passed"
 rel_slice_skew_1,2026-12-27,b5ce510+,partition,6_4_eco,,,,,,,,"trial on rel_slice_leaf_4's detailed route: the leaf kept in SLVT for slew sized up in RVT; its clock pins read 78.2 ps at SS as BUFx12f, 89.8 as BUFx16f and 83.0 as BUFx24 (bound 65), so it went back to SLVT; stopped once printed, four threads, not committed"
 rel_slice_rebuild_1_0_power,2026-12-27,1c5a831,partition,6_final,,,,0,,4690.5,,"release 1.0's partition flow rebuilt on this machine beside the release run, for its clock power (sign-off power check alone): 47.825 mW, clock 2.986 mW; 31244 placed cells, as the rebuild on another machine and not release 1.0's 31256"
+rel_slice_drc_seed1,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 1) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_slice_drc_seed2,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 2) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_slice_drc_seed3,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 3) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_slice_drc_seed4,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 4) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_top_drc_seed1,2026-12-27,b5ce510,top,6_final,,,,,406,,,"sign-off DRC alone (--only drc --seed 1) on release 1.1's GDS: 448 of 2236 windows, 406 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_top_drc_seed2,2026-12-27,b5ce510,top,6_final,,,,,600,,,"sign-off DRC alone (--only drc --seed 2) on release 1.1's GDS: 448 of 2236 windows, 600 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_top_drc_seed3,2026-12-27,b5ce510,top,6_final,,,,,510,,,"sign-off DRC alone (--only drc --seed 3) on release 1.1's GDS: 448 of 2236 windows, 510 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_top_drc_seed4,2026-12-27,b5ce510,top,6_final,,,,,426,,,"sign-off DRC alone (--only drc --seed 4) on release 1.1's GDS: 448 of 2236 windows, 426 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"

@@ -426,4 +426,4 @@ Only SIGNOFF PASS counts as signed off, and the block as a whole is not. These i
 
 Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. Hold at FF is +12.9 ps flat in every mode, inside a partition, and +13.0 ps at the slice-edge inputs (5.1 ps in release 1.0). The partition's own sign-off reads the same +12.9 ps at FF (+6.5 ps in release 1.0). Note that flat timing can read hold inside a block a few ps worse than the block alone. A chip that adds skew or delay between its own registers and the block's ports should time them flat. The top's own flow and sign-off read the partitions' late views alone, so they time hold from a partition's outputs on its latest clock to output, up to 27.8 ps later than the earliest at SS and 14.9 ps at FF. Flat timing reads those paths on the partitions' netlists.
 
-Two more limits apply to all figures here. Both levels' DRC runs the deck on a sample of windows (49 of 242 in the partition, 448 of 2,236 at the top), and a rule broken in a few places can pass unseen. Four more draws of each level on release 1.1's GDS found no marker of any rule but M4.W.3, and the five draws together covered 130 of the partition's 242 windows and 1,252 of the top's 2,236 (``runs/drc_draws/``). The memory models are abstract and typical only. Their timing is typical with a doubled derate, and their power and the drop that it causes are estimates.
+Two more limits apply to all figures here. Both levels' DRC runs the deck on a sample of windows (49 of 242 in the partition, 448 of 2,236 at the top), and a rule broken in a few places can pass unseen. Eight more draws of each level on release 1.1's GDS found no marker of any rule but M4.W.3, and the nine draws together covered 151 of the partition's 242 windows and 1,648 of the top's 2,236 (``runs/drc_draws/``). The memory models are abstract and typical only. Their timing is typical with a doubled derate, and their power and the drop that it causes are estimates.

@@ -20,7 +20,7 @@ Changes
 * The hand-off SDCs are written one a mode and corner, with the reference registers of the port budgets written in, and read in a plain ``sta`` without the sign-off command's files. ``make handoff`` checks each against the project's own constraints.
 * The log of ``make signoff`` begins with the machine and the tools, and ends with every stage's digest against release 1.1's release run (``runs/release_1_1_digests.txt``).
 * The README is short. These notes, the integration notes and the plan took its history and its known weaknesses.
-* Sign-off's DRC ran on four more draws of windows at each level. No marker of any rule but the top's M4.W.3 ``tool:`` row was found (``runs/drc_draws/``).
+* Sign-off's DRC ran on eight more draws of windows at each level. No marker of any rule but the top's M4.W.3 ``tool:`` row was found (``runs/drc_draws/``).
 
 Release 1.1
 -----------

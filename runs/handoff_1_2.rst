@@ -35,34 +35,46 @@ The check compares at no added load, because OpenSTA does not add a port's ``set
 DRC draws
 ---------
 
-Sign-off's DRC checks a block of more than 36 windows on a draw of them, 49 of 242 at the partition and 448 of 2,236 at the top, and ``--seed`` draws others. It ran alone (``signoff run ... --only drc --seed N``, each with its own ``--out``) on release 1.1's GDS of each level with seeds 1 to 4, beside other work. ``runs/drc_draws/`` holds every window drawn (``windows.tsv``), every marker of a judged rule (``markers.tsv``) and the markers of the stock rules by rule (``summary.txt``), written by ``scripts/drc_draws.py``, with the release run's own draw as seed 0.
+Sign-off's DRC checks a block of more than 36 windows on a draw of them, 49 of 242 at the partition and 448 of 2,236 at the top, and ``--seed`` draws others. It ran alone (``signoff run ... --only drc --seed N``, each with its own ``--out``) on release 1.1's GDS of each level with seeds 1 to 8, beside other work, three or four at a time on two to four threads each. ``runs/drc_draws/`` holds every window drawn (``windows.tsv``), every marker of a judged rule (``markers.tsv``) and the markers of the stock rules by rule (``summary.txt``), written by ``scripts/drc_draws.py``, with the release run's own draw as seed 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Seed 0 (release run)
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 4
-     - Windows covered
-   * - ``rel_slice``
+   * - Seed
+     - ``rel_slice``
+     - ``rel_top``, M4.W.3 markers
+   * - 0 (release run)
      - pass
-     - pass
-     - pass
-     - pass
-     - pass
-     - 130 of 242
-   * - ``rel_top``, M4.W.3 markers
      - 392
+   * - 1
+     - pass
      - 406
+   * - 2
+     - pass
      - 600
+   * - 3
+     - pass
      - 510
+   * - 4
+     - pass
      - 426
-     - 1,252 of 2,236
+   * - 5
+     - pass
+     - 558
+   * - 6
+     - pass
+     - 570
+   * - 7
+     - pass
+     - 658
+   * - 8
+     - pass
+     - 426
+   * - Windows covered by the nine draws
+     - 151 of 242
+     - 1,648 of 2,236
 
-No draw found a marker of any rule but M4.W.3, which is the ``tool:`` row of the top. ``make own-nested-macro-pins`` run on each draw's markers found every one on an M4 supply pin of a macro inside a partition (406, 600, 510 and 426 of them).
+No draw found a marker of any rule but M4.W.3, which is the ``tool:`` row of the top. ``make own-nested-macro-pins`` run on each draw's markers found every one on an M4 supply pin of a macro inside a partition (2,566 distinct markers over the nine draws). Each top draw took about 40 minutes and each partition draw about 8 to 10.
 
 Constraints
 -----------

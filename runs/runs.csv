@@ -53,3 +53,11 @@ rel_top_drc_seed1,2026-12-27,b5ce510,top,6_final,,,,,406,,,"sign-off DRC alone (
 rel_top_drc_seed2,2026-12-27,b5ce510,top,6_final,,,,,600,,,"sign-off DRC alone (--only drc --seed 2) on release 1.1's GDS: 448 of 2236 windows, 600 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
 rel_top_drc_seed3,2026-12-27,b5ce510,top,6_final,,,,,510,,,"sign-off DRC alone (--only drc --seed 3) on release 1.1's GDS: 448 of 2236 windows, 510 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
 rel_top_drc_seed4,2026-12-27,b5ce510,top,6_final,,,,,426,,,"sign-off DRC alone (--only drc --seed 4) on release 1.1's GDS: 448 of 2236 windows, 426 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_slice_drc_seed5,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 5) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_slice_drc_seed6,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 6) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_slice_drc_seed7,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 7) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_slice_drc_seed8,2026-12-27,b5ce510,partition,6_final,,,,,0,,,"sign-off DRC alone (--only drc --seed 8) on release 1.1's GDS: 49 of 242 windows, no judged marker; runs/handoff_1_2.rst"
+rel_top_drc_seed5,2026-12-27,b5ce510,top,6_final,,,,,558,,,"sign-off DRC alone (--only drc --seed 5) on release 1.1's GDS: 448 of 2236 windows, 558 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_top_drc_seed6,2026-12-27,b5ce510,top,6_final,,,,,570,,,"sign-off DRC alone (--only drc --seed 6) on release 1.1's GDS: 448 of 2236 windows, 570 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_top_drc_seed7,2026-12-27,b5ce510,top,6_final,,,,,658,,,"sign-off DRC alone (--only drc --seed 7) on release 1.1's GDS: 448 of 2236 windows, 658 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_top_drc_seed8,2026-12-27,b5ce510,top,6_final,,,,,426,,,"sign-off DRC alone (--only drc --seed 8) on release 1.1's GDS: 448 of 2236 windows, 426 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"

@@ -17,7 +17,7 @@ The current release is 1.1, commit `b5ce510`. Its release run was one `make sign
 
 The M4.W.3 row is open because the top's DRC reads the partitions' macros as empty cells, so the M4 pads of the vias onto their pins stand alone (392 markers). The own check `make own-nested-macro-pins` stands in and finds every marker on such a pin. Only SIGNOFF PASS is signed off, so the block is not.
 
-Release 1.2, in preparation on main, changes no layout. It gives the hand-off views with arcs on every timed pin and early views for min analysis, constraints that need no file of the sign-off command, a check of the views against the layout, and DRC on four more draws (`runs/handoff_1_2.rst`). Its release run is not yet made.
+Release 1.2, in preparation on main, changes no layout. It gives the hand-off views with arcs on every timed pin and early views for min analysis, constraints that need no file of the sign-off command, a check of the views against the layout, and DRC on eight more draws (`runs/handoff_1_2.rst`). Its release run is not yet made.
 
 Closed: the specification, plan, design review, model checks and integration notes, the RTL (frozen at `3d6b427`), both benches with their coverage and mutant bars, both levels to GDS with their ECO stages, flat timing in every mode at SS and FF, every own check and the hand-off. Each release's notes are in the Sabahel-REL release notes.
 
@@ -42,7 +42,7 @@ Release run of 1.1: S is rel_slice_release_1_1_2, T is rel_top_release_1_1_2.
 | Report-only power / full load, with macros | at most 45% | 37.6% | 38.7% | S, T, own power script (macros estimated) |
 | Memory BIST power / full load (design review R10) | at most 100% | 95.4% | 93.9% | S, T, own power script |
 | Full-load power (report only) | | 47.9 mW, 3.13 mW clock | 389.2 mW, 1.77 mW the top's own clock | S, T sign-off |
-| DRC and LVS | clean | pass | LVS passes, DRC open on M4.W.3 only | S, T sign-off; four more draws |
+| DRC and LVS | clean | pass | LVS passes, DRC open on M4.W.3 only | S, T sign-off; eight more draws |
 | Coverage (lines, branches) | 90% | 100%, 100% | 99.4%, 98.6% | S, T sign-off, also CI |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 19 of 20 | S, T sign-off, also CI |
 

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).parent))
 from manifest import fail, mode_sdc  # noqa: E402
 
-HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_TCL = "/opt/signoff/sdc.tcl"
 CALL = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\]")
 
 
@@ -87,7 +87,7 @@ def write(level, mode, pins_path, out):
     lines, used = mode_sdc(level, mode)
     body = []
     for line in lines:
-        if re.fullmatch(rf"\s*source\s+{re.escape(HELPER)}\s*", line):
+        if re.fullmatch(rf"\s*source\s+{re.escape(SIGNOFF_TCL)}\s*", line):
             continue
         if re.match(r"\s*source\s", line):
             fail(f"{level} {mode}: '{line.strip()}' is left after writing in the constraints/ files")

@@ -98,7 +98,7 @@ def text_check(path):
 
 
 def damaged_copy(path):
-    """The old hand-off form: sign-off's helper sourced and the reference register asked for."""
+    """The old hand-off form: sign-off's sdc.tcl sourced and the reference register asked for."""
     damaged = out / "damaged" / path.name
     damaged.parent.mkdir(parents=True, exist_ok=True)
     text, count = re.subn(r"^set (\w+) \[list -clock (\w+) .*\]$", r"source /nonexistent/sdc.tcl\nset \1 [at_mean_arrival \2]",

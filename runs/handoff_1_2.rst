@@ -95,7 +95,30 @@ The timer gives a port without a timing path an odd slack that differs between o
 
     FAIL rel_slice func SS, hand-off SDC: sta did not read .../rel_slice_func_SS.sdc: Error: rel_slice_func_SS.sdc, 50 couldn't read file "/nonexistent/sdc.tcl": no such file or directory
 
+make signoff on the same build
+------------------------------
+
+``make signoff`` (without ``RECORD``) then ran from 19:19 to 21:09 UTC on the copy of release 1.1's build at commit ``b31704b``, so every stage was up to date and only the sign-off runs, the own checks and the hand-off ran. Its log now opens with the machine and ends with the digests::
+
+    machine: AMD EPYC, 15 CPUs, 47.2 GiB memory
+    tools: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0); OpenROAD 26Q2 ; signoff 1.6d
+    checkout: b31704b
+    --- slice_signoff passed in 892 s
+    SIGNOFF PASS rel_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    --- slice_views passed in 67 s
+    --- top_signoff passed in 1979 s
+    SIGNOFF OPEN rel_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+    --- own_checks_layout passed in 837 s
+    --- own_checks_signoff passed in 1772 s
+    --- handoff passed in 1764 s
+    --- own_checks_handoff passed in 59 s
+    --- digests passed in 17 s
+    digests: 64 of 64 outputs the same; none parts
+    10 passed, 0 failed
+
+The partition's views were written again, because the new sign-off run rewrote the parasitics that they depend on, and came out byte for byte as before. ``make handoff`` now takes about 29 minutes, against 13 in release 1.1's release run, most of it in the 24 constraint sessions and their check.
+
 Not run
 -------
 
-The release run of 1.2, and with it ``make signoff`` end to end on these scripts. ``make handoff`` and the own checks that read its views were run on the copy of release 1.1's build, not on a fresh one.
+The release run of 1.2: ``make signoff RECORD=1`` from a fresh clone with ``build/`` empty, which also rebuilds both layouts. Everything above ran on a copy of release 1.1's build.

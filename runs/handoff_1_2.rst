@@ -103,7 +103,7 @@ make signoff on the same build
     machine: AMD EPYC, 15 CPUs, 47.2 GiB memory
     tools: Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0); OpenROAD 26Q2 ; signoff 1.6d
     checkout: b31704b
-    --- slice_signoff passed in 892 s
+    --- slice_signoff passed in 678 s
     SIGNOFF PASS rel_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     --- slice_views passed in 67 s
     --- top_signoff passed in 1979 s

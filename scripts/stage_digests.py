@@ -2,7 +2,8 @@
 """Digests of every stage's outputs in a build folder, and their comparison with an earlier build.
 
   stage_digests.py list BUILD               print 'path md5' for each stage output, in stage order
-                                            (a GDS file's without the dates that streaming writes)
+                                            (a GDS file's without the dates that streaming writes,
+                                            a SPEF file's without its *DATE line)
   stage_digests.py compare LIST BUILD       compare BUILD with a list written earlier; names the first
                                             output that parts, and fails only on a missing file
 """
@@ -17,6 +18,8 @@ PATTERNS = ("[0-9]_*.v", "[0-9]_*.odb", "[0-9]_*.def", "[0-9]_*.gds", "[0-9]_*.s
 def md5(path):
     if str(path).endswith(".gds"):
         return gds_md5(path)
+    if str(path).endswith(".spef"):
+        return spef_md5(path)
     digest = hashlib.md5()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
@@ -38,6 +41,21 @@ def gds_md5(path):
         body = bytes(24) if record in (b"\x01\x02", b"\x05\x02") else data[position + 4:position + length]
         digest.update(data[position:position + 4] + body)
         position += length
+    return digest.hexdigest()
+
+
+def spef_md5(path):
+    """A SPEF file's digest without its *DATE line, the time of the extraction; one such line is required."""
+    digest = hashlib.md5()
+    dates = 0
+    with open(path, "rb") as handle:
+        for line in handle:
+            if line.startswith(b"*DATE "):
+                dates += 1
+                continue
+            digest.update(line)
+    if dates != 1:
+        raise SystemExit(f"FAIL {path}: {dates} *DATE lines, one expected")
     return digest.hexdigest()
 
 

@@ -414,15 +414,15 @@ Sign-off status
      - Run
      - Result
    * - ``rel_slice``
-     - rel_slice_release_1_1_2 (release 1.1, commit ``b5ce510``)
+     - rel_slice_release_1_2 (release 1.2, commit ``6c79137``), the same layout and figures as rel_slice_release_1_1_2 (release 1.1)
      - SIGNOFF PASS, every check in every mode and corner
    * - ``rel_top``
-     - rel_top_release_1_1_2 (release 1.1, commit ``b5ce510``, ECO stage included, on the partition of the same run with its derated views)
+     - rel_top_release_1_2 (release 1.2, commit ``6c79137``, ECO stage included, on the partition of the same run with its derated views), the same layout and figures as rel_top_release_1_1_2 (release 1.1)
      - SIGNOFF OPEN, 28 checks passing and DRC rule M4.W.3 open
 
 Only SIGNOFF PASS counts as signed off, and the block as a whole is not. These items are open:
 
-* **DRC rule M4.W.3 at the top.** All 392 markers (366 in release 1.0) lie on the M4 pads of the partition's M4 to M5 vias on the memories' supply pins. The top's DRC reads the memories inside the partition's GDS as empty cells, and each pad then stands alone. The partition's own DRC reads the same memories as their LEF pins, into which the pads merge, and passes. This is the sign-off command's reading. It stands as a ``tool:`` row in ``signoff/pending``, and our check ``make own-nested-macro-pins`` stands in for the rule. It finds every marker on a memory supply pin inside a partition. A chip-level run of the same deck on this GDS will report the same markers.
+* **DRC rule M4.W.3 at the top.** All 392 markers (366 in release 1.0; 392 again in release 1.2's release run with sign-off 1.6d) lie on the M4 pads of the partition's M4 to M5 vias on the memories' supply pins. The top's DRC reads the memories inside the partition's GDS as empty cells, and each pad then stands alone. The partition's own DRC reads the same memories as their LEF pins, into which the pads merge, and passes. This is the sign-off command's reading. It stands as a ``tool:`` row in ``signoff/pending``, and our check ``make own-nested-macro-pins`` stands in for the rule. It finds every marker on a memory supply pin inside a partition. A chip-level run of the same deck on this GDS will report the same markers.
 
 Flat timing of both levels' netlists and parasitics passes at SS and FF in every mode in the release run. Hold at FF is +12.9 ps flat in every mode, inside a partition, and +13.0 ps at the slice-edge inputs (5.1 ps in release 1.0). The partition's own sign-off reads the same +12.9 ps at FF (+6.5 ps in release 1.0). Note that flat timing can read hold inside a block a few ps worse than the block alone. A chip that adds skew or delay between its own registers and the block's ports should time them flat. The top's own flow and sign-off read the partitions' late views alone, so they time hold from a partition's outputs on its latest clock to output, up to 27.8 ps later than the earliest at SS and 14.9 ps at FF. Flat timing reads those paths on the partitions' netlists.
 

@@ -528,7 +528,7 @@ Repeatability
 
 Release 1.0's flow did not repeat exactly, and the first stage that parted was the clock tree stage, whose ``optimize_mirroring`` flipped two stacked delay cells in one run of a database and not in another (Sabahel-REL release notes, section Repeatability and rebuilds). The flow now leaves mirroring out of the tree stages. Its tree stage and the partition's detailed routing each gave the same database twice on our build machine, and each stage's digest stands in the make log.
 
-In release 1.1 every stage of both levels repeated on that machine. The release run built the same databases byte for byte as the trials rel_slice_leaf_4, rel_top_leaf_4 and rel_top_leaf_4_vt, the ECO stages included. Rebuilds of release 1.1 on another machine have not been made. Note that a rebuild of release 1.0's flow on our machine gave the other machine's partition (31,244 placed cells), not release 1.0's (31,256), so a layout built elsewhere may differ from the released one.
+In release 1.1 every stage of both levels repeated on that machine. The release run built the same databases byte for byte as the trials rel_slice_leaf_4, rel_top_leaf_4 and rel_top_leaf_4_vt, the ECO stages included. Release 1.2's release run, from a fresh clone of a later commit with the same flow, built every database of both levels byte for byte as release 1.1's release run had, on the same machine (``runs/release_1_2_run.rst``). Rebuilds of release 1.1 on another machine have not been made. Note that a rebuild of release 1.0's flow on our machine gave the other machine's partition (31,244 placed cells), not release 1.0's (31,256), so a layout built elsewhere may differ from the released one.
 
 Hand-off views
 ~~~~~~~~~~~~~~

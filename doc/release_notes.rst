@@ -1,14 +1,14 @@
 Sabahel-REL release notes
 =========================
 
-Sabahel-REL is released as one hard block, ``rel_top``, with the eight ``rel_slice`` partitions inside it. A release is one commit and one release run of it. The release run is a single ``make signoff RECORD=1`` from a fresh clone of the commit with ``build/`` empty, which builds both levels to GDS with their ECO stages, runs the sign-off command on both levels and every own check, and builds the hand-off folder. Only SIGNOFF PASS counts as signed off. In both releases so far the partition ends in SIGNOFF PASS and the top in SIGNOFF OPEN on the ``tool:`` row of DRC rule M4.W.3 alone, so the block is released for integration but is not signed off.
+Sabahel-REL is released as one hard block, ``rel_top``, with the eight ``rel_slice`` partitions inside it. A release is one commit and one release run of it. The release run is a single ``make signoff RECORD=1`` from a fresh clone of the commit with ``build/`` empty, which builds both levels to GDS with their ECO stages, runs the sign-off command on both levels and every own check, and builds the hand-off folder. Only SIGNOFF PASS counts as signed off. In each release so far the partition ends in SIGNOFF PASS and the top in SIGNOFF OPEN on the ``tool:`` row of DRC rule M4.W.3 alone, so the block is released for integration but is not signed off.
 
 The hand-off folder is built, not committed. ``make signoff`` or ``make handoff`` writes it into ``build/handoff/`` with a manifest that names each file, its generator and its run, and the Sabahel-REL integration notes describe how to use it.
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 changes no layout. The RTL, the locked benches, the floorplans and every flow stage up to the final databases are those of release 1.1, so both levels' databases must come out as 1.1's. It changes what chip integration receives, and its release run has not been made yet. The work so far was tried on release 1.1's build (``runs/handoff_1_2.rst``).
+Release 1.2 is commit ``6c79137``. It changes no layout. The RTL, the locked benches, the floorplans and every flow stage up to the final databases are those of release 1.1, and its release run built every database of both levels as 1.1's release run did, byte for byte. It changes what chip integration receives. The work was first tried on release 1.1's build (``runs/handoff_1_2.rst``).
 
 Changes
 ~~~~~~~
@@ -20,7 +20,26 @@ Changes
 * The hand-off SDCs are written one a mode and corner, with the reference registers of the port budgets written in, and read in a plain ``sta`` without the sign-off command's files. ``make handoff`` checks each against the project's own constraints.
 * The log of ``make signoff`` begins with the machine and the tools, and ends with every stage's digest against release 1.1's release run (``runs/release_1_1_digests.txt``).
 * The README is short. These notes, the integration notes and the plan took its history and its known weaknesses.
+* The stage digests of ``make signoff`` leave a SPEF file's ``*DATE`` line out, as they leave a GDS file's stream dates out.
 * Sign-off's DRC ran on eight more draws of windows at each level. No marker of any rule but the top's M4.W.3 ``tool:`` row was found (``runs/drc_draws/``).
+
+Release run
+~~~~~~~~~~~
+
+The release run was made from 2026-12-27 21:29 to 2026-12-28 02:15 UTC (4 hours 46 minutes) as runs rel_slice_release_1_2 and rel_top_release_1_2, on a machine with an AMD EPYC CPU, 15 CPUs (``nproc``) and 47.2 GiB of memory, as the log's header gives them. ``runs/release_1_2_run.rst`` records it. Every step of ``make signoff`` passed (10 of 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Result
+   * - ``rel_slice``
+     - SIGNOFF PASS, 28 checks passing in every mode and corner, the lock check included
+   * - ``rel_top``
+     - SIGNOFF OPEN, 28 checks passing. DRC rule M4.W.3 is open with 392 markers, all on the supply pins of the macros inside the partitions, tried again with sign-off 1.6d. ``make own-nested-macro-pins`` stands in for it.
+
+Every database, DEF, netlist, GDS (its stream dates aside) and view of both levels came out byte for byte as in release 1.1's release run. The run's own comparison named the partition's ``6_4_eco_before.spef`` as the first output to part, and every output that parted was a SPEF file whose only difference is its ``*DATE`` line. The comparison now leaves that line out, and gives 64 of 64 outputs the same. Both recording sign-off runs wrote release 1.1's figures again, so every figure of release 1.1 stands for release 1.2, and so do its three misses and the M4.W.3 ``tool:`` row. Every own check passed, the hand-off views' check among them, and all 24 hand-off SDCs gave the project's own constraints' slacks in a plain ``sta``.
 
 Release 1.1
 -----------

@@ -1,7 +1,7 @@
 Hand-off of release 1.2 on release 1.1's layout
 ================================================
 
-Release 1.2 changes no layout, so its hand-off work was tried on a copy of release 1.1's release build (commit ``b5ce510``, runs rel_slice_release_1_1_2 and rel_top_release_1_1_2) on 2026-12-27, with the hand-off scripts of the head of main at the time. The trial views are named handoff_1_2_views. The release run of 1.2 has not been made yet, and this record is not one.
+Release 1.2 changes no layout, so its hand-off work was tried on a copy of release 1.1's release build (commit ``b5ce510``, runs rel_slice_release_1_1_2 and rel_top_release_1_1_2) on 2026-12-27, with the hand-off scripts of the head of main at the time. The trial views are named handoff_1_2_views. This record is not the release run of 1.2, which ``runs/release_1_2_run.rst`` records.
 
 Timing views
 ------------
@@ -118,7 +118,7 @@ make signoff on the same build
 
 The partition's views were written again, because the new sign-off run rewrote the parasitics that they depend on, and came out byte for byte as before. ``make handoff`` now takes about 29 minutes, against 13 in release 1.1's release run, most of it in the 24 constraint sessions and their check.
 
-Not run
--------
+Not run here
+------------
 
-The release run of 1.2: ``make signoff RECORD=1`` from a fresh clone with ``build/`` empty, which also rebuilds both layouts. Everything above ran on a copy of release 1.1's build.
+The release run of 1.2, ``make signoff RECORD=1`` from a fresh clone with ``build/`` empty, which also rebuilds both layouts, was made afterwards and has its own record (``runs/release_1_2_run.rst``). Everything above ran on a copy of release 1.1's build.

@@ -61,3 +61,5 @@ rel_top_drc_seed5,2026-12-27,b5ce510,top,6_final,,,,,558,,,"sign-off DRC alone (
 rel_top_drc_seed6,2026-12-27,b5ce510,top,6_final,,,,,570,,,"sign-off DRC alone (--only drc --seed 6) on release 1.1's GDS: 448 of 2236 windows, 570 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
 rel_top_drc_seed7,2026-12-27,b5ce510,top,6_final,,,,,658,,,"sign-off DRC alone (--only drc --seed 7) on release 1.1's GDS: 448 of 2236 windows, 658 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
 rel_top_drc_seed8,2026-12-27,b5ce510,top,6_final,,,,,426,,,"sign-off DRC alone (--only drc --seed 8) on release 1.1's GDS: 448 of 2236 windows, 426 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
+rel_slice_release_1_2,2026-12-28,6c79137,partition,6_final,17.3,0,12.9,0,0,4645.5,54.1,"release 1.2's release run (make signoff RECORD=1 from a fresh clone, 2026-12-27 21:29 to 2026-12-28): SIGNOFF PASS, 28 checks, lock included; every stage output byte for byte as rel_slice_release_1_1_2 (SPEF without its date line); recorded figures unchanged; 0 router markers after detailed route and ECO"
+rel_top_release_1_2,2026-12-28,6c79137,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,"release 1.2's release run on the partitions above: SIGNOFF OPEN on the M4.W.3 tool row alone (392 markers, tried again with sign-off 1.6d; all on macro pins by make own-nested-macro-pins), 28 checks passing; every stage output byte for byte as rel_top_release_1_1_2 (SPEF without its date line); recorded figures unchanged; every own check passed"

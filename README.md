@@ -8,7 +8,7 @@ The top as routed in release 1.1's release run (1,718 x 129 um).
 
 ## Status
 
-The current release is 1.1, commit `b5ce510`. Its release run was one `make signoff RECORD=1` from a fresh clone of that commit on 2026-12-27 (runs rel_slice_release_1_1_2 and rel_top_release_1_1_2, record `runs/release_1_1_run_2.rst`). Every figure in this README comes from that run and commit unless it names another run.
+The current release is 1.2, commit `6c79137`. Its release run was one `make signoff RECORD=1` from a fresh clone of that commit on 2026-12-27 and 28 (runs rel_slice_release_1_2 and rel_top_release_1_2, record `runs/release_1_2_run.rst`). It changes no layout: every database came out as release 1.1's. Every figure in this README comes from that run and commit unless it names another run.
 
 | Level | Verdict |
 |---|---|
@@ -17,13 +17,13 @@ The current release is 1.1, commit `b5ce510`. Its release run was one `make sign
 
 The M4.W.3 row is open because the top's DRC reads the partitions' macros as empty cells, so the M4 pads of the vias onto their pins stand alone (392 markers). The own check `make own-nested-macro-pins` stands in and finds every marker on such a pin. Only SIGNOFF PASS is signed off, so the block is not.
 
-Release 1.2, in preparation on main, changes no layout. It gives the hand-off views with arcs on every timed pin and early views for min analysis, constraints that need no file of the sign-off command, a check of the views against the layout, and DRC on eight more draws (`runs/handoff_1_2.rst`). Its release run is not yet made.
+Release 1.2 gives chip integration Liberty views with arcs on every timed pin, early views for min analysis, one SDC a mode and corner that needs no file of the sign-off command, a check of the views against the layout, and DRC on eight more draws (Sabahel-REL release notes, Release 1.2).
 
 Closed: the specification, plan, design review, model checks and integration notes, the RTL (frozen at `3d6b427`), both benches with their coverage and mutant bars, both levels to GDS with their ECO stages, flat timing in every mode at SS and FF, every own check and the hand-off. Each release's notes are in the Sabahel-REL release notes.
 
 ## Targets and results
 
-Release run of 1.1: S is rel_slice_release_1_1_2, T is rel_top_release_1_1_2.
+Release run of 1.2: S is rel_slice_release_1_2, T is rel_top_release_1_2.
 
 | Target | Specification | `rel_slice` | `rel_top` | Run and source |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ Each open item stands in `signoff/pending` under its key.
 
 | Key | Item |
 |---|---|
-| `rel_top:drc:rule/M4.W.3` | `tool:` row (see Status), tried again with sign-off 1.6d |
+| `rel_top:drc:rule/M4.W.3` | `tool:` row (see Status), tried again with sign-off 1.6d in 1.2's run |
 | `rel_top_full_load_power` | 389.2 mW against 388.9 mW in release 1.0, which 1.1 was to bring down |
 | `rel_slice_clock_skew` | 94.0 ps at SS against release 1.0's 92 ps |
 | `rel_power_ratios` | idle and report-only ratios worse than 1.0's 6.3%, 37.1% (partition), 10.1%, 37.7% (top), inside the specification's limits |
@@ -71,7 +71,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | `make signoff-slice`, `make top-signoff`; `make tb-slice`, `make -f tb/top.mk top-bench` | The sign-off command on one level; the two benches as it runs them |
 | `make model` | The Murphi models |
 | `make own-checks` | Scan shift, four-state reset, clock edges, power ratios, Vt share, flat timing, total drop, M4.W.3 markers, netlist BIST, clock stops, the hand-off views against the layout; `make own-checks-bad` fails each on a damaged input |
-| `make handoff` | Views, netlists, parasitics, SDC, scan chains, power and drop reports of both levels into `build/handoff/` with a manifest, and the check of its SDCs (12 minutes in 1.1's release run, without that check) |
+| `make handoff` | Views, netlists, parasitics, SDC, scan chains, power and drop reports of both levels into `build/handoff/` with a manifest, and the check of its SDCs (33 minutes in 1.2's release run) |
 
 `build/` links to a folder under `/var/cache` and is never committed.
 

@@ -41,7 +41,7 @@ run_stage = mkdir -p $(LOGS) && start=$$(date +%s) && ( $(1) ) > $(LOGS)/$(2).lo
 
 .PHONY: all synth floorplan pdn scan global_place place cts global_route route eco final gds views \
 	image image-routed pins ci ci-flow flow-checks check-floorplan check-floorplan-damaged signoff-early \
-	signoff signoff-slice clean-partition FORCE
+	signoff signoff-slice clean-partition spares FORCE
 
 all: gds
 
@@ -57,6 +57,7 @@ pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 global_place: $(BUILD)/5_1_global_place.odb
 place: $(BUILD)/5_2_detail_place.odb
+spares: $(BUILD)/5_3_spares.odb
 cts: $(BUILD)/6_1_cts.odb
 global_route: $(BUILD)/6_2_global_route.odb
 route: $(BUILD)/6_3_detail_route.odb
@@ -92,6 +93,8 @@ $(BUILD)/5_1_global_place.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/global_place.tcl $(PARTITION_SDC)
 $(BUILD)/5_2_detail_place.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/detail_place.tcl $(PARTITION_SDC)
+$(BUILD)/5_3_spares.stamp: FORCE
+	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/spares.tcl flow/settings/$(PARTITION)_spares.tcl
 $(BUILD)/6_1_cts.stamp: FORCE
 	@flow/stamp.sh $@ $(COMMON_INPUTS) flow/cts.tcl $(PARTITION_SDC)
 $(BUILD)/6_2_global_route.stamp: FORCE
@@ -140,8 +143,14 @@ $(BUILD)/5_2_detail_place.odb: $(BUILD)/5_1_global_place.odb $(BUILD)/5_2_detail
 	$(call run_stage,IN_DB=$< OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/detail_place.tcl,5_2_detail_place)
 	@grep -E "^(worst slack|tns|Design area|cells:)|Total|overflow" $(LOGS)/5_2_detail_place.log
 
+# Spare cell groups, their list beside the database
+$(BUILD)/5_3_spares.odb: $(BUILD)/5_2_detail_place.odb $(BUILD)/5_3_spares.stamp
+	$(call run_stage,IN_DB=$< OUT_DB=$@ OUT_GROUPS=$(BUILD)/5_3_spares.groups \
+	  SPARE_SETTINGS=flow/settings/$(PARTITION)_spares.tcl $(OPENROAD) flow/spares.tcl,5_3_spares)
+	@grep -E "^spares:" $(LOGS)/5_3_spares.log
+
 # Clock tree, then timing and hold repair at both repair corners
-$(BUILD)/6_1_cts.odb: $(BUILD)/5_2_detail_place.odb $(BUILD)/6_1_cts.stamp
+$(BUILD)/6_1_cts.odb: $(BUILD)/5_3_spares.odb $(BUILD)/6_1_cts.stamp
 	$(call run_stage,IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/cts.tcl,6_1_cts)
 	@grep -E "^(cts:|slack|Design area)" $(LOGS)/6_1_cts.log
 

@@ -128,6 +128,40 @@ dict for {name items} $macro_loads {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Registers on upper tree nets, behind a leaf of their own
+# The builder hangs a few far registers on nets that also drive tree buffers. The ECO keeps such
+# a net's driver in SLVT for the slew of its long wire, and in release 1.2 that buffer clocked
+# u_wb_ram0.bist_error_reg about 16 ps ahead of the RVT leaves: the partition's 94 ps of skew at
+# SS. Each such net is split, its registers going to a new leaf at their middle.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} continue
+  set registers {}
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      incr tree_loads
+    }
+  }
+  if {!$tree_loads || ![llength $registers]} continue
+  set xs [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 1 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+  set pins [lmap iterm $registers { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] -load_pins $pins \
+    -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
+  puts [format "cts: %d registers of %s behind a leaf of their own, beside %d tree loads" \
+    [llength $registers] [$net getName] $tree_loads]
+  incr split
+}
+puts "cts: $split upper tree nets split"
+
 # Clock pins over the tree's slew, each behind a buffer of its own
 # The builder hangs a few far flops on upper tree nets; one reached 73 ps at TT.
 estimate_parasitics -placement
@@ -188,5 +222,15 @@ report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# Spare flops held from here on, as the other spares are since their stage
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held spare flops held"
 
 write_db $::env(OUT_DB)

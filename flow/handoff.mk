@@ -32,7 +32,8 @@ handoff:
 handoff-inputs:
 	@$(PYTHON) flow/handoff/manifest.py inputs
 
-# Netlists, abstract and scan chains of each level; the top's chains run through the partition's
+# Netlists, abstract, scan chains and spare cells of each level
+# The top's chains run through the partition's.
 define handoff_layout
 	@$(call handoff_step,$(1)_layout,$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(if $(2),$(HANDOFF)/$(1)/$(1).lef),\
 	  IN_DB=build/$(1)/6_final.odb OUT_NETLIST=$(HANDOFF)/$(1)/$(1).v OUT_NETLIST_PG=$(HANDOFF)/$(1)/$(1).pg.v \
@@ -41,6 +42,9 @@ define handoff_layout
 	  IN_DB=build/$(1)/6_final.odb SHIFT_SDC=constraints/$(1)_shift.sdc OUT_CHAINS=$(HANDOFF)/$(1)/$(1).scan \
 	  $(if $(3),BLOCK_CHAINS=$(3)) $(HANDOFF_OPENROAD) flow/handoff/scan_chains.tcl)
 	@grep "^chains: .* in " $(HANDOFF_WORK)/steps/$(1)_scan.log
+	@$(call handoff_step,$(1)_spares,$(HANDOFF)/$(1)/$(1).spares,\
+	  IN_DB=build/$(1)/6_final.odb OUT_LIST=$(HANDOFF)/$(1)/$(1).spares $(HANDOFF_OPENROAD) flow/handoff/spare_list.tcl)
+	@grep "^spares: " $(HANDOFF_WORK)/steps/$(1)_spares.log
 
 endef
 

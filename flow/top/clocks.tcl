@@ -2,6 +2,7 @@
 # Shared by the tree and repair stages; each session has one corner.
 
 # Registers below a net, through buffers and inverters
+# Spare flops are clocked but time nothing, so they are left out.
 proc registers_below {net} {
   set found {}
   set queue [list $net]
@@ -11,6 +12,7 @@ proc registers_below {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set master [[$iterm getInst] getMaster]
+      if {[string match spare_* [[$iterm getInst] getName]]} continue
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {

@@ -76,6 +76,16 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "cts: $moved leaves moved beside their registers"
+
+# Spare clock chain on the core tap of its side (flow/spares.tcl)
+set feed [$block findInst spare_clock_feed]
+if {$feed ne "NULL"} {
+  set feed_tap [expr {[lindex [$feed getLocation] 0] < $root_x ? "clk_tap_core0" : "clk_tap_core1"}]
+  $feed setDoNotTouch 0
+  [$feed findITerm A] connect [$block findNet $feed_tap]
+  $feed setDoNotTouch 1
+  puts "cts: spare clock chain fed from $feed_tap"
+}
 estimate_parasitics -placement
 
 # Balance
@@ -154,5 +164,15 @@ report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# Spare flops held from here on, as the other spares are since their stage
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held spare flops held"
 
 write_db $::env(OUT_DB)

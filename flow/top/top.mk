@@ -29,7 +29,7 @@ SLICE_DB := $(shell latest=; for db in $$(ls build/rel_slice/[0-9]_*.odb 2>/dev/
   { [ -z "$$latest" ] || [ ! $$db -ot $$latest ]; } && latest=$$db; done; echo $$latest)
 endif
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-gds \
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place top-spares top-cts top-route top-eco top-final top-gds \
 	top-ir top-image top-image-routed top-signoff-early top-signoff
 
 top-abstract: $(VIEW_DIR)/rel_slice.lef $(VIEW_LIBS)
@@ -38,6 +38,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
 top-place: $(TOP_BUILD)/5_2_detail_place.odb
+top-spares: $(TOP_BUILD)/5_3_spares.odb
 top-cts: $(TOP_BUILD)/6_1_cts.odb
 top-route: $(TOP_BUILD)/6_3_detail_route.odb
 top-eco: $(TOP_BUILD)/6_4_eco.odb
@@ -85,6 +86,8 @@ $(TOP_BUILD)/5_1_global_place.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/global_place.tcl $(TOP_SDC)
 $(TOP_BUILD)/5_2_detail_place.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/detail_place.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_3_spares.stamp: FORCE
+	@flow/stamp.sh $@ $(TOP_INPUTS) flow/spares.tcl flow/settings/$(TOP_DESIGN)_spares.tcl
 $(TOP_BUILD)/6_1_cts.stamp: FORCE
 	@flow/stamp.sh $@ $(TOP_INPUTS) flow/top/cts.tcl flow/top/hold.tcl flow/top/clocks.tcl $(TOP_SDC)
 $(TOP_BUILD)/6_2_global_route.stamp: FORCE
@@ -131,6 +134,12 @@ $(TOP_BUILD)/5_2_detail_place.odb: $(TOP_BUILD)/5_1_global_place.odb $(TOP_BUILD
 	$(call top_stage,IN_DB=$< OUT_DB=$@ $(TOP_OPENROAD) flow/top/detail_place.tcl,5_2_detail_place)
 	@grep -E "^(worst slack|tns|Design area|cells:)" $(TOP_LOGS)/5_2_detail_place.log
 
+# Spare cell groups, their list beside the database
+$(TOP_BUILD)/5_3_spares.odb: $(TOP_BUILD)/5_2_detail_place.odb $(TOP_BUILD)/5_3_spares.stamp
+	$(call top_stage,IN_DB=$< OUT_DB=$@ OUT_GROUPS=$(TOP_BUILD)/5_3_spares.groups \
+	  SPARE_SETTINGS=flow/settings/$(TOP_DESIGN)_spares.tcl $(TOP_OPENROAD) flow/spares.tcl,5_3_spares)
+	@grep -E "^spares:" $(TOP_LOGS)/5_3_spares.log
+
 # Hold repair after the tree's slow-corner session, one session a corner and mode: the flow's
 # constraints at the fast and typical corners, then scan shift at each corner, where the port
 # clock reaches the register domain through the multiplexer. Sign-off checks hold at all
@@ -151,7 +160,7 @@ top_hold = in=$(1); for session in $(or $(5),$(TOP_HOLD_SESSIONS)); do corner=$$
 
 # Tree below the trunk's taps, balanced to the partitions, setup and hold repair at the slow
 # corner; then hold at the fast corner in a session of its own
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_2_detail_place.odb $(TOP_BUILD)/6_1_cts.stamp $(VIEW_LIBS)
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_3_spares.odb $(TOP_BUILD)/6_1_cts.stamp $(VIEW_LIBS)
 	$(call top_stage,IN_DB=$< OUT_DB=$(TOP_BUILD)/6_1_cts_ss.odb $(TOP_OPENROAD) flow/top/cts.tcl,6_1_cts)
 	@grep -E "^(cts:|slack|Design area)" $(TOP_LOGS)/6_1_cts.log | grep -v "cts: round"
 	$(call top_hold,$(TOP_BUILD)/6_1_cts_ss.odb,$@,6_1_cts,)

@@ -10,7 +10,7 @@ OWN_LEVELS := rel_slice rel_top
 # The specification's limit of SLVT cells (Sabahel-REL plan, section Vt)
 OWN_SLVT_LIMIT_PCT := 28
 OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing own-ir-total \
-  own-nested-macro-pins own-view-check own-bist-netlist own-clock-stops
+  own-nested-macro-pins own-view-check own-bist-netlist own-clock-stops own-spares own-latch-margin
 
 # Newest database of a level
 own_newest_db = $(shell ls -t build/$(1)/[0-9]_*.odb 2>/dev/null | head -1)
@@ -27,7 +27,7 @@ own_bad = mkdir -p $(OWN)/bad; \
 # The checks that read only the layouts and netlists, those that read the sign-off runs of both levels
 # (full load, parasitics, drop, DRC markers), and those that read the hand-off's views; make signoff
 # runs the first group beside the top's sign-off.
-OWN_CHECKS_SIGNOFF := own-power own-flat-timing own-ir-total own-nested-macro-pins
+OWN_CHECKS_SIGNOFF := own-power own-flat-timing own-ir-total own-nested-macro-pins own-latch-margin
 OWN_CHECKS_HANDOFF := own-view-check
 OWN_CHECKS_LAYOUT := $(filter-out $(OWN_CHECKS_SIGNOFF) $(OWN_CHECKS_HANDOFF),$(OWN_CHECKS))
 .PHONY: own-checks-layout own-checks-signoff own-checks-handoff
@@ -193,3 +193,40 @@ own-clock-stops-bad: $(OWN_CELLS)
 	  --out $(OWN)/bad/clock_stops_netlists,clock_stops_netlists,^FAIL 6_final filter branch: .* edges where the branch must be stopped)
 	@$(call own_bad,$(PYTHON) scripts/own/clock_stops.py $(OWN_CLOCK_STOPS) --netlists build/rel_slice/missing.v \
 	  --out $(OWN)/bad/clock_stops_missing,clock_stops_missing,^FAIL no netlist build/rel_slice/missing.v)
+
+# 12. Spare groups of each level's final database against the list of its spare stage
+OWN_SPARE_DB_rel_slice := build/rel_slice/6_final.odb
+OWN_SPARE_DB_rel_top := build/rel_top/6_final.odb
+OWN_SPARE_GROUPS_rel_slice := build/rel_slice/5_3_spares.groups
+OWN_SPARE_GROUPS_rel_top := build/rel_top/5_3_spares.groups
+
+# GROUPS goes through env, since bash ignores an assignment to its own GROUPS.
+own_spare_check = env LEVEL=$(1) IN_DB=$(OWN_SPARE_DB_$(1)) GROUPS=$(OWN_SPARE_GROUPS_$(1)) \
+  SPARE_SETTINGS=flow/settings/$(1)_spares.tcl $(OWN_OPENROAD) scripts/own/spare_check.tcl
+
+own-spares:
+	@mkdir -p $(OWN); failed=; $(foreach level,$(OWN_LEVELS),echo "$(level): $(OWN_SPARE_DB_$(level))"; \
+	  $(call own_spare_check,$(level)) > $(OWN)/$(level).spares.log 2>&1 || failed=1; \
+	  grep -E "^(check:|FAIL|spares:)" $(OWN)/$(level).spares.log || failed=1;) \
+	test -z "$$failed"
+
+# The middle group of the partition's list taken out of its database, one of its spares driving the
+# group's tie net, and the middle group dropped from the top's list
+own-spares-bad:
+	@$(call own_bad,DAMAGE=group $(call own_spare_check,rel_slice),spares_group,^FAIL rel_slice group g[0-9]* missing [0-9]* of)
+	@$(call own_bad,DAMAGE=output $(call own_spare_check,rel_slice),spares_output,^FAIL rel_slice spare output spare_g[0-9]*_INVx1_0/Y drives)
+	@$(call own_bad,DAMAGE=list $(call own_spare_check,rel_top),spares_list,^FAIL rel_top group g[0-9]* has .* not in the list)
+
+# 13. The top's setup margin apart from its lockup latches, and the latches' borrowing, each mode at SS
+OWN_LATCH_MODES := func shift capture bist
+
+own-latch-margin:
+	@mkdir -p $(OWN)/rel_top; failed=; for mode in $(OWN_LATCH_MODES); do \
+	  MODE=$$mode $(OWN_OPENROAD) scripts/own/latch_margin.tcl > $(OWN)/rel_top/latch_margin_$$mode.log 2>&1 || failed=1; \
+	  grep -E "^(worst|margin|FAIL)" $(OWN)/rel_top/latch_margin_$$mode.log || failed=1; done; \
+	test -z "$$failed"
+
+# The partition's parasitics read as the top's
+own-latch-margin-bad:
+	@$(call own_bad,MODE=func SPEF=build/signoff/rel_slice/parasitics/SS.spef \
+	  $(OWN_OPENROAD) scripts/own/latch_margin.tcl,latch_margin,^FAIL func SS: .* nets lack parasitics)

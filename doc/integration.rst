@@ -44,6 +44,9 @@ Hand-off
    * - Power
      - Power and IR drop reports
      - Power and IR drop reports
+   * - Spares
+     - Spare cell list
+     - Spare cell list
 
 The memories (``fakeram_256x64`` and ``fakeregfile_64x64``) are empty cells in the GDS of both levels, because the kit's memory models have no layout. The decks read them as black boxes. The partition's abstract blocks all layers that the partition uses (M1 to M6) over its whole outline, and a parent can route across it on M7 and above only.
 
@@ -402,6 +405,13 @@ The layout holds no bump pads. Under each bump column it carries two 4 um M9 str
      - Bump straps
 
 The deck allows M7 to be at most 640 nm wide, which is why the top's M7 comes as many narrow straps rather than a few wide ones. The partitions route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry only the supply.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a logic fix in metal alone (Sabahel-REL plan, section Spare cells). ``make handoff`` lists them in ``LEVEL/LEVEL.spares``, one line a cell with its cell, origin, orientation and group. ``flow/handoff/spare_list.tcl`` writes the list from the level's final database. Every logic cell of the partition and of the top lies within 40 um of a group.
+
+Each group's spares are named ``spare_gNN_CELL_K``. Their inputs are on the group's tie net ``spare_gNN_low``, which ``spare_tie_gNN`` holds low, and their outputs are open. A fix moves the inputs that it needs from the tie net to the logic and connects the output, with no change below the metal. The spare flops (``SDFHx1``) are clocked, with D, SI and SE on the tie net and QN open, and lie on no scan chain. In the partition and over the top's front end each one is on the clock branch of its nearest registers, and a fix that needs another branch moves its clock pin to a leaf net nearby. In the top's south strip and along the north strip they hang on two chains of spare clock buffers (``spare_clock_*``) fed from the east core tap. Spares, tie cells and chain buffers are ``dont_touch`` in the databases, so an ECO script must lift that on the cells that it wires in. A chip's STA sees the spare flops as registers with a constant input and no load, and ``check_setup`` passes on them.
 
 Sign-off status
 ---------------

@@ -509,6 +509,109 @@ The first synthesis of ``rel_top``, with the partitions as black boxes, gave 6,9
 
 The partition core came out at 206.064 by 103.680 um (sized at 53% before scan and hold cells), and 55.0% after routing. The top die is 1,717.632 by 128.520 um, with 4.32 um channels between the partitions. Both outlines meet the specification's goals on ``die_area_um2``, with 22,721 um2 against 22,800 for ``rel_slice`` and 220,750 um2 against 221,000 for ``rel_top``.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a logic fix after tape-out can be made in metal alone. A spare's inputs are tied low and its outputs are left open until a fix wires it in. The groups are added after detailed placement (``flow/spares.tcl``, stage ``5_3_spares``), and every stage before that one builds the same database as it did without spares.
+
+Fixes and the cells they take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We sized a group from the fixes that a late change typically needs in the units of this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Fix
+     - Cells
+     - Where it is likely here
+   * - A gate added to a register's next state
+     - NAND2, NOR2, AND2 or OR2, or AOI21, OAI21, AOI22 or OAI22 where the term joins an existing one, and an inverter for polarity
+     - A walker or queue valid qualified by a new condition, a counter's increment held
+   * - A constant or reset value changed
+     - A TIEHI or TIELO for a constant, an OR2 (reset to 1) or an AND2 with the inverted reset
+     - The idle hold time, a status field's reset value, the init sweep's start
+   * - An enable inverted or qualified
+     - An inverter, or an AND2 or NAND2 with the qualifier
+     - Clock gate and macro enables in ``slice_ctrl``, ``rpt_ready`` and the other readies
+   * - A 2:1 selection added
+     - AO22 with an inverter on the select (the library has no multiplexer cell)
+     - A status or register read field choosing between two sources
+   * - A flop added to retime or delay a signal
+     - SDFHx1 (the design's scan flop) and a buffer for the longer net
+     - A broadcast or status stage in the top's strip, a valid delayed in ``wb_buffer``
+   * - A hash or compare term changed
+     - XOR2 or XNOR2
+     - The XOR folds of ``rpt_in``, the tag compare of the walker
+
+A change usually touches a few bits of one unit, for example a 4-bit field delayed by a cycle or qualified by a new enable, or a 2-bit selection. The full group is sized for one such change of each kind at once.
+
+.. list-table:: Cells of a group (RVT, the base library)
+   :header-rows: 1
+
+   * - Cell
+     - Full group
+     - Small group
+   * - ``INVx1``
+     - 4
+     - 2
+   * - ``BUFx2``
+     - 2
+     - 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - 1 each
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - 1 each
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - ``XNOR2x1`` only
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - none
+   * - ``AO22x1``
+     - 2
+     - 1
+   * - ``SDFHx1``
+     - 4
+     - 1
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+   * - Spares, area
+     - 34, 3.0 um2
+     - 14, 1.5 um2
+
+Every group also holds a ``TIELOx1`` that ties its spares' inputs (``spare_tie_gNN`` on net ``spare_gNN_low``). The spares are named ``spare_gNN_CELL_K``, so that an ECO script finds each group's cells by name. The x1 and x2 drives are used because the x1p and xp cells are kept out of the design for pin access. A group gets the small mix where fewer than 1,500 logic cells lie within its reach. That is the case in the top's strips away from the front end, which hold the broadcast stages, repeaters and port buffers, where a fix concerns one signal.
+
+Reach
+~~~~~
+
+A fix adds wire: typically one net from the logic to the spare and one back. We allow one such net 5% of the 1.25 ns cycle, 62 ps at SS. An ECO net of length L driven by an x1 spare adds about R x c x L + r x c x L^2 / 2, where the x1 NAND2 gives about 6.4 ps/fF at SS over the loads of interest (kit's SS Liberty), and the platform's mean signal wire has r = 32.3 Ohm/um and c = 0.173 fF/um. That is 1.11 L + 0.0028 L^2 ps, or 57 ps at L = 46 um. Allowing 15% of detour over the Manhattan distance, every logic cell must lie within 40 um of a group. A fix then adds at most about 115 ps of wire and one gate to its path, so a fix on a path with less slack takes a spare buffer as well.
+
+The spare stage places a group's centre only off the macros and their halos and where the placed cells of the surrounding 8.1 by 8.1 um take at most 70% of the area. Starting with the westmost logic cell out of reach, it takes the candidate centre that reaches that cell and the most other logic within 35 um, until every logic cell is in reach, and then drops every group that the others already cover. The 5 um margin leaves room for the legalization of the groups and for the tree and hold cells that later stages add. The own check ``make own-spares`` measures the reach on each level's final database, with a group's place at the mean of its cells' centres.
+
+Groups in the partition and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition no group centre lies in the crossbar band, between the writeback macros' top edge (41.0 um) and the banks' bottom edge (63.7 um), or in the pin wall south of the writeback macros' bottom edge (13.0 um). Both are found from the macros' places. The band's logic is reached from above, by groups in the bank pairs' channels and the gaps between pairs, and from below, by groups in the walker's area and between the writeback macros, and the pin wall's buffers from the groups between the writeback macros. The stage places 19 full groups, about 30 to 40 um apart, 646 spares with 81.4 um2, 1.75% of the partition's 4,645 um2 of standard cells in release 1.2. Utilization rises from 53.5% to 53.9%.
+
+The top has no crossbar, and its pin wall is the south strip itself: the strip is 3.8 um high between the die edge and the partitions and holds a port buffer under every slice pin, so its groups must stand in it among the buffers. The stage places 55 groups, 26 small ones in the south strip about 65 um apart, and in the north strip 4 full groups over the front end and the registers and 25 small ones. That is 850 spares with 93.7 um2, 4.5% of the top's 2,070 um2 of standard cells, because the two strips are long and sparse. The top's utilization with the partitions rises by 0.05 points.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's D, SI and SE are tied low and its QN is open, so it lies on no scan chain, and the chains and the scan checks are as before. Its clock pin cannot be tied: sign-off's ``constrained`` check runs ``check_setup``, which reports a register with a constant clock pin as unclocked. So a spare flop is clocked. In the partition and in the top's front end it joins the clock branch of its nearest register, above any load-enable gate (the partition's always-on, filter or walk branch, or a top tap), and the tree builder balances it with the branch's registers. It therefore costs no skew, and its clock stops with its branch. A fix that needs another branch moves the clock pin to a leaf net nearby, which is a metal change.
+
+The top's south strip has no register within reach, and away from the front end the nearest registers of the north strip are the broadcast stages, up to 180 um off. Hung on the tap trees, such flops pulled the tree's leaves apart and read up to 348 ps of clock slew at SS on placement estimates, the stages' own registers 280 ps. These groups instead hold a ``BUFx4`` of a spare clock chain (``spare_clock_gNN``), one chain in each strip, run west and east from a ``BUFx12`` feed at the channel nearest the middle of the row, with a repeater wherever the next group lies more than 60 um away. The tree stage connects the feed to the east core tap. On placement estimates the chain's flops see at most 59 ps of clock slew at SS. The chains' power is the spares' main cost in the top (section Power).
+
+Every spare but the flops, the tie cells, their nets and the chains' buffers are ``dont_touch`` from the spare stage on, so that repair neither resizes, removes nor buffers them. The flops are held from the end of the tree stage, because the tree builder stops on a ``dont_touch`` sink. ``make handoff`` lists every spare of each level with its place (integration notes, section Spare cells).
+
 Flow
 ----
 

@@ -88,7 +88,7 @@ step handoff top_gds -- make handoff
 step own_checks_handoff handoff -- make own-checks-handoff
 
 # Every stage's outputs against release 1.1's release run; a stage that parts fails nothing here
-step digests top_gds -- python3 scripts/stage_digests.py compare runs/release_1_1_digests.txt build
+step digests top_gds -- python3 scripts/stage_digests.py compare runs/release_1_2_digests.txt build
 grep -h -E "^(DIFFERENT|digests:)" build/signoff_all/digests.log | head -5 || true
 
 echo

@@ -60,7 +60,9 @@ global_route -start_incremental
 # margin of 10%, on a 70 um net from an AO21x1; the ECO keeps the placement stages' 20%.
 set eco_slew_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+# Without buffer removal: in a trial build with the spare groups in, removing a buffer stopped
+# the incremental global route with GRT-0703 (no route segment at a pin).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 report_slack repaired
 
 # Only new and resized cells move in legalization

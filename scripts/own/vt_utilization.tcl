@@ -32,6 +32,7 @@ if {[info exists ::env(DAMAGE)] && $::env(DAMAGE)} {
 
 # Cells: no taps, fill or decaps; macros apart
 set cells 0; set slvt 0; set slvt_area 0.0; set cell_area 0.0; set tap_area 0.0; set macro_area 0.0
+set spares 0; set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -42,6 +43,10 @@ foreach inst [$block getInsts] {
   } elseif {![physical $name]} {
     incr cells
     set cell_area [expr {$cell_area + [area $master]}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + [area $master]}]
+    }
     if {[string match *_SL $name]} {
       incr slvt
       set slvt_area [expr {$slvt_area + [area $master]}]
@@ -57,8 +62,8 @@ set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 set share [expr {100.0 * $slvt / $cells}]
 set used [expr {$cell_area + $tap_area + $macro_area}]
 
-puts [format "cells: %d, of them %d SLVT (%.1f%% of cells, %.1f%% of cell area)" $cells $slvt $share \
-  [expr {100.0 * $slvt_area / $cell_area}]]
+puts [format "cells: %d, of them %d SLVT (%.1f%% of cells, %.1f%% of cell area) and %d in the spare groups\
+  and their clock chains (%.1f um2)" $cells $slvt $share [expr {100.0 * $slvt_area / $cell_area}] $spares $spare_area]
 puts [format "area: cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2, die %.0f um2" \
   $cell_area $tap_area $macro_area $core_area $die_area]
 puts [format "utilization: %.1f%% of the core (cells, taps and macros)" [expr {100.0 * $used / $core_area}]]

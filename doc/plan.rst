@@ -599,16 +599,16 @@ The spare stage places a group's centre only off the macros and their halos and 
 Groups in the partition and the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the partition no group centre lies in the crossbar band, between the writeback macros' top edge (41.0 um) and the banks' bottom edge (63.7 um), or in the pin wall south of the writeback macros' bottom edge (13.0 um). Both are found from the macros' places. The band's logic is reached from above, by groups in the bank pairs' channels and the gaps between pairs, and from below, by groups in the walker's area and between the writeback macros, and the pin wall's buffers from the groups between the writeback macros. The stage places 19 full groups, about 30 to 40 um apart, 646 spares with 81.4 um2, 1.75% of the partition's 4,645 um2 of standard cells in release 1.2. Utilization rises from 53.5% to 53.9%.
+In the partition no group centre lies in the crossbar band, between the writeback macros' top edge (41.0 um) and the banks' bottom edge (63.7 um), in the pin wall south of the writeback macros' bottom edge (13.0 um), or in the lower half of a bank pair's channel, where the pair's SRAM interface meets the row buffers and the band. All three are found from the macros' places. The channels were first left open, and with two groups low in the channel of banks 0 and 1 the partition's ECO left an M3 spacing marker below them, which routing the marked net again did not clear (``runs/spares_1_3.rst``). The band's logic is reached from above, by groups in the gaps between pairs and in the upper half of the channels, and from below, by groups in the walker's area and between the writeback macros, and the pin wall's buffers from the groups between the writeback macros. The stage places 22 full groups, 748 spares with 94.3 um2, 2.0% of the partition's 4,645 um2 of standard cells in release 1.2. Utilization rises from 53.5% to 54.0%. Three groups stand one above the other in the gap between the second and third pairs, because the channels' lower halves are reached from the gaps.
 
-The top has no crossbar, and its pin wall is the south strip itself: the strip is 3.8 um high between the die edge and the partitions and holds a port buffer under every slice pin, so its groups must stand in it among the buffers. The stage places 55 groups, 26 small ones in the south strip about 65 um apart, and in the north strip 4 full groups over the front end and the registers and 25 small ones. That is 850 spares with 93.7 um2, 4.5% of the top's 2,070 um2 of standard cells, because the two strips are long and sparse. The top's utilization with the partitions rises by 0.05 points.
+The top has no crossbar, and its pin wall is the south strip itself: the strip is 3.8 um high between the die edge and the partitions and holds a port buffer under every slice pin, so its groups must stand in it among the buffers. The stage places 56 groups, 26 small ones in the south strip about 65 um apart, and in the north strip 4 full groups over the front end and the registers and 26 small ones. That is 864 spares with 95.2 um2, 4.6% of the top's 2,070 um2 of standard cells, because the two strips are long and sparse. The top's utilization with the partitions rises by 0.05 points.
 
 Spare flops
 ~~~~~~~~~~~
 
 A spare flop's D, SI and SE are tied low and its QN is open, so it lies on no scan chain, and the chains and the scan checks are as before. Its clock pin cannot be tied: sign-off's ``constrained`` check runs ``check_setup``, which reports a register with a constant clock pin as unclocked. So a spare flop is clocked. In the partition and in the top's front end it joins the clock branch of its nearest register, above any load-enable gate (the partition's always-on, filter or walk branch, or a top tap), and the tree builder balances it with the branch's registers. It therefore costs no skew, and its clock stops with its branch. A fix that needs another branch moves the clock pin to a leaf net nearby, which is a metal change.
 
-The top's south strip has no register within reach, and away from the front end the nearest registers of the north strip are the broadcast stages, up to 180 um off. Hung on the tap trees, such flops pulled the tree's leaves apart and read up to 348 ps of clock slew at SS on placement estimates, the stages' own registers 280 ps. These groups instead hold a ``BUFx4`` of a spare clock chain (``spare_clock_gNN``), one chain in each strip, run west and east from a ``BUFx12`` feed at the channel nearest the middle of the row, with a repeater wherever the next group lies more than 60 um away. The tree stage connects the feed to the east core tap. On placement estimates the chain's flops see at most 59 ps of clock slew at SS. The chains' power is the spares' main cost in the top (section Power).
+The top's south strip has no register within reach, and away from the front end the nearest registers of the north strip are the broadcast stages, up to 180 um off. Hung on the tap trees, such flops pulled the tree's leaves apart and read up to 348 ps of clock slew at SS on placement estimates, the stages' own registers 280 ps. These groups instead hold a ``BUFx4`` of a spare clock chain (``spare_clock_gNN``), one chain in each strip, run west and east from a ``BUFx12`` feed at the channel nearest the middle of the row, with a repeater wherever the next group lies more than 60 um away. The tree stage connects the feed to the east core tap. On placement estimates the chain's flops see at most 59 ps of clock slew at SS. The chains' clock power is the spares' main cost in the top.
 
 Every spare but the flops, the tie cells, their nets and the chains' buffers are ``dont_touch`` from the spare stage on, so that repair neither resizes, removes nor buffers them. The flops are held from the end of the tree stage, because the tree builder stops on a ``dont_touch`` sink. ``make handoff`` lists every spare of each level with its place (integration notes, section Spare cells).
 

@@ -144,25 +144,6 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
 }
 detailed_route -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
-
-# Nets of the router's last markers, routed again on their own
-# With the spare groups in, the full route left one M3 spacing marker between VSS and a bank
-# controller net below the channel of banks 0 and 1 (rel_slice_spares_1).
-for {set round 0} {$round < 2 && [detailed_route_num_drvs] > 0} {incr round} {
-  set handle [open $::env(REPORT_DIR)/6_4_eco_drc.rpt]
-  set report [read $handle]
-  close $handle
-  set marked {}
-  foreach name [regexp -all -inline {net:\S+} $report] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    dict set marked [$net getName] $net
-  }
-  if {![dict size $marked]} break
-  puts "eco: [detailed_route_num_drvs] router markers, [dict size $marked] nets routed again: [dict keys $marked]"
-  dict for {name net} $marked { odb::dbWire_destroy [$net getWire] }
-  detailed_route -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
-}
 global_connect
 check_placement -verbose
 check_routing eco $::env(REPORT_DIR)/6_4_eco_drc.rpt $::env(OUT_DB)

@@ -44,27 +44,28 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { error "spares: [$inst getName] is already placed" }
 }
 
-# Keep-out bands in y, from the level's own query (flow/settings)
-set bands {}
-if {[llength [info procs spare_keepout_bands]]} { set bands [spare_keepout_bands $block] }
+# Keep-out boxes, from the level's own query (flow/settings)
+set keepouts {}
+if {[llength [info procs spare_keepouts]]} { set keepouts [spare_keepouts $block] }
 
 # Candidate centres
-# A centre lies off every macro and its halo by a quarter of a group's row, outside the keep-out
-# bands, and where the placed cells of the surrounding nine bins cover at most spare_max_density
-# of them.
+# A centre lies inside the core by half a group's row, off every macro and its halo by a quarter
+# of a row, outside the keep-out boxes, and where the placed cells of the surrounding nine bins
+# cover at most spare_max_density of them.
 set halo [expr {round(($spare_halo + $spare_row_width / 4) * $dbu)}]
 set candidates {}
 for {set iy 0} {$iy < $rows} {incr iy} {
   set y [expr {$y0 + $iy * $step + $step / 2}]
-  set banned 0
-  foreach band $bands {
-    lassign $band low high
-    if {$y >= $low * $dbu && $y <= $high * $dbu} { set banned 1 }
-  }
-  if {$banned} continue
   for {set ix 0} {$ix < $columns} {incr ix} {
     set x [expr {$x0 + $ix * $step + $step / 2}]
+    set edge [expr {round($spare_row_width / 2 * $dbu)}]
+    if {$x < [$core xMin] + $edge || $x > [$core xMax] - $edge || $y > [$core yMax] - $edge} continue
     set inside 0
+    foreach box $keepouts {
+      lassign $box kx0 ky0 kx1 ky1
+      if {$x >= $kx0 * $dbu && $x <= $kx1 * $dbu && $y >= $ky0 * $dbu && $y <= $ky1 * $dbu} { set inside 1 }
+    }
+    if {$inside} continue
     foreach box $blocks {
       lassign $box bx0 by0 bx1 by1
       if {$x > $bx0 - $halo && $x < $bx1 + $halo && $y > $by0 - $halo && $y < $by1 + $halo} {

@@ -19,26 +19,35 @@ set spare_mixes {
 # every group of the partition is full
 set spare_full_cells 0
 
-# Groups stay out of the crossbar band, between the writeback macros and the banks, and out of
-# the pin wall south of the writeback macros.
-proc spare_keepout_bands {block} {
+# Groups stay out of the crossbar band, between the writeback macros and the banks, out of the
+# pin wall south of the writeback macros, and out of the lower half of each bank pair's channel,
+# where its SRAM interface meets the row buffers and the band. With two groups low in the channel
+# of banks 0 and 1, the partition's ECO left an M3 spacing marker below it that routing the
+# marked net again did not clear (rel_slice_spares_1).
+proc spare_keepouts {block} {
   set dbu [$block getDbUnitsPerMicron]
-  set bank_bottom ""
+  set banks {}
   set writeback_bottom ""
   set writeback_top ""
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch [[$inst getMaster] getName] \
       $::bank_master {
-        if {$bank_bottom eq "" || [$box yMin] < $bank_bottom} { set bank_bottom [$box yMin] }
+        lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } \
       $::writeback_master {
         if {$writeback_bottom eq "" || [$box yMin] < $writeback_bottom} { set writeback_bottom [$box yMin] }
         if {$writeback_top eq "" || [$box yMax] > $writeback_top} { set writeback_top [$box yMax] }
       }
   }
-  set core_bottom [[$block getCoreArea] yMin]
-  return [lmap band [list [list $writeback_top $bank_bottom] [list $core_bottom $writeback_bottom]] {
-    lmap edge $band { expr {$edge / double($dbu)} }
-  }]
+  set core [$block getCoreArea]
+  set banks [lsort -integer -index 0 $banks]
+  set bank_bottom [tcl::mathfunc::min {*}[lmap bank $banks { lindex $bank 1 }]]
+  set boxes [list [list [$core xMin] $writeback_top [$core xMax] $bank_bottom] \
+    [list [$core xMin] [$core yMin] [$core xMax] $writeback_bottom]]
+  set bank_middle [expr {($bank_bottom + [tcl::mathfunc::max {*}[lmap bank $banks { lindex $bank 3 }]]) / 2}]
+  foreach {left right} $banks {
+    lappend boxes [list [lindex $left 2] $bank_bottom [lindex $right 0] $bank_middle]
+  }
+  return [lmap box $boxes { lmap edge $box { expr {$edge / double($dbu)} } }]
 }

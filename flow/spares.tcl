@@ -273,51 +273,50 @@ foreach item $centres {
 }
 close $groups_file
 
-# Spare clock chains
-# Each chain's buffers run west and east from one feed point (flow/settings), each driving the
-# next group away from it, with repeaters where the next group lies more than spare_clock_hop
-# away. The tree stage connects the feed to the core clock.
-proc chain_buffer {name master x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+# Spare clock spines
+# Each chain's groups hang on a spine along their strip, one buffer every spare_clock_pitch um
+# west and east of a root below the feed point (flow/settings). A group's clock buffer takes the
+# spine buffer nearest to it. Run from group to group instead, 13 buffers deep, the chain clocked
+# its last flops 1.16 ns after the top's mean register at SS. The tree stage connects the feed to
+# the core clock.
+proc chain_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster [lindex $master 0]] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   lappend ::held $inst
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
-  return $inst
+  [$inst findITerm [lindex $master 2]] connect $net
+  if {$input ne ""} { [$inst findITerm [lindex $master 1]] connect $input }
+  return $net
 }
 if {[array size chains]} {
   lassign [spare_clock_feed $block] feed_x feed_y
   set feed_x [expr {$feed_x * $dbu}]
-  set feed [chain_buffer spare_clock_feed [lindex $spare_clock_feed_buffer 0] $feed_x [expr {$feed_y * $dbu}]]
-  [$feed findITerm [lindex $spare_clock_feed_buffer 2]] connect [$block findNet spare_clock_feed]
-  set hop [expr {$spare_clock_hop * $dbu}]
+  set feed_net [chain_buffer spare_clock_feed $spare_clock_feed_buffer $feed_x [expr {$feed_y * $dbu}] ""]
+  set pitch [expr {$spare_clock_pitch * $dbu}]
   foreach chain_name [lsort [array names chains]] {
     set links $chains($chain_name)
-    set west [lsort -real -decreasing -index 0 [lmap link $links { if {[lindex $link 0] >= $feed_x} continue; set link }]]
-    set east [lsort -real -increasing -index 0 [lmap link $links { if {[lindex $link 0] < $feed_x} continue; set link }]]
-    set repeaters 0
-    foreach side [list $west $east] {
-      set previous [$block findNet spare_clock_feed]
-      set from $feed_x
-      foreach link $side {
-        lassign $link cx cy buffer group
-        set inserts [expr {int(ceil(abs($cx - $from) / $hop)) - 1}]
-        for {set index 1} {$index <= $inserts} {incr index} {
-          set x [expr {$from + ($cx - $from) * $index / ($inserts + 1.0)}]
-          set repeater [chain_buffer spare_clock_${group}_$index [lindex $spare_clock_buffer 0] $x $cy]
-          [$repeater findITerm [lindex $spare_clock_buffer 1]] connect $previous
-          set previous [$block findNet spare_clock_${group}_$index]
-          [$repeater findITerm [lindex $spare_clock_buffer 2]] connect $previous
-          incr repeaters
-        }
-        [$buffer findITerm [lindex $spare_clock_buffer 1]] connect $previous
-        set previous [[$buffer findITerm [lindex $spare_clock_buffer 2]] getNet]
-        set from $cx
+    set xs [lmap link $links { lindex $link 0 }]
+    set ys [lmap link $links { lindex $link 1 }]
+    set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set root [chain_buffer spare_clock_${chain_name}_0 $spare_clock_spine_buffer $feed_x $spine_y $feed_net]
+    set nodes [list [list $feed_x $root]]
+    foreach {side sign far} [list w -1 [tcl::mathfunc::min {*}$xs] e 1 [tcl::mathfunc::max {*}$xs]] {
+      set spine_length [expr {max(0, int(ceil(($far - $feed_x) * $sign / double($pitch) - 0.5)))}]
+      set previous $root
+      for {set index 1} {$index <= $spine_length} {incr index} {
+        set x [expr {$feed_x + $sign * $index * $pitch}]
+        set previous [chain_buffer spare_clock_${chain_name}_$side$index $spare_clock_spine_buffer $x $spine_y $previous]
+        lappend nodes [list $x $previous]
       }
     }
-    puts "spares: [llength $links] groups on the $chain_name spare clock chain, [llength $west] west and\
-      [llength $east] east of the feed, $repeaters repeaters"
+    foreach link $links {
+      lassign $link cx cy buffer group
+      set nearest [lindex [lsort -real -index 0 [lmap node $nodes { list [expr {abs([lindex $node 0] - $cx)}] [lindex $node 1] }]] 0 1]
+      [$buffer findITerm [lindex $spare_clock_buffer 1]] connect $nearest
+    }
+    puts "spares: [llength $links] groups on the $chain_name spare clock spine of [llength $nodes] buffers"
   }
 }
 

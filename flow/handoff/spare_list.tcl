@@ -9,7 +9,7 @@ set rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
-  if {$name eq "spare_clock_feed"} {
+  if {[string match spare_clock_* $name] && ![regexp {^spare_clock_g\d+$} $name]} {
     lappend rows [list "~ 0 $name" - clock $name $inst]
     continue
   }
@@ -31,7 +31,7 @@ puts $handle "# Spare cells of $design, written by flow/handoff/spare_list.tcl f
 puts $handle "# They are for a later fix in metal alone. Each group's holding tie keeps every spare input of"
 puts $handle "# the group low, and every spare output is left open. Spare flops are clocked from a nearby clock"
 puts $handle "# branch, with D, SI and SE tied low, and are on no scan chain. Where no branch is near, they hang"
-puts $handle "# on the spare clock chain, whose buffers are listed with their groups."
+puts $handle "# on a spare clock spine of the strip, whose buffers are listed at the end."
 puts $handle "# x_um and y_um give the cell's origin, its lower left corner. A spare flop's note names its clock net."
 puts $handle "# instance cell x_um y_um orientation group note"
 set groups 0
@@ -48,7 +48,7 @@ foreach row $rows {
     set note "holds the group's inputs low"
     incr ties
   } elseif {$role eq "clock"} {
-    set note "buffer of the spare clock chain, driving [[[$inst findITerm Y] getNet] getName]"
+    set note "spare clock buffer, driving [[[$inst findITerm Y] getNet] getName]"
   } elseif {[regexp {^(SDF|DFF)} $master]} {
     set clock [[$inst findITerm CLK] getNet]
     set note [expr {$clock eq "NULL" ? "-" : "clocked by [$clock getName]"}]

@@ -23,12 +23,13 @@ set spare_full_cells 1500
 # within spare_clock_reach. In the south strip the nearest lie in the north strip, past a
 # partition, and in the north strip away from the front end they are the broadcast stages, up to
 # 180 um off. On the tap trees such flops pulled their leaves apart and read up to 348 ps of
-# clock slew at SS on placement estimates, the stages' own registers 280 ps. They hang on a chain
-# of buffers in each strip instead, fed down the channel nearest the middle of the row.
+# clock slew at SS on placement estimates, the stages' own registers 280 ps. Their groups hang on
+# a spine of buffers in each strip instead, fed down the channel nearest the middle of the row.
 set spare_clock_reach 40.0
 set spare_clock_buffer {BUFx4_ASAP7_75t_R A Y}
-set spare_clock_hop 60.0
-# The feed drives both strips' chains, two of them down the channel.
+set spare_clock_spine_buffer {BUFx12_ASAP7_75t_R A Y}
+set spare_clock_pitch 100.0
+# The feed drives both strips' spines, one of them down the channel.
 set spare_clock_feed_buffer {BUFx12_ASAP7_75t_R A Y}
 proc spare_chain {block x y reach} {
   foreach inst [$block getInsts] {

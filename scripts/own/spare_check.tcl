@@ -130,10 +130,10 @@ set strays [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name] || [dict exists $listed $name]} continue
-  if {$name eq "spare_clock_feed"} continue
+  if {[string match spare_clock_* $name] && ![regexp {^spare_clock_g\d+$} $name]} continue
   if {[regexp {^spare_(?:tie_|clock_)?(g\d+)} $name -> group] && ![dict exists $groups $group]} {
     dict incr strays $group
-  } elseif {![regexp {^spare_clock_g\d+(_\d+)?$} $name]} {
+  } elseif {![regexp {^spare_clock_g\d+$} $name]} {
     lappend problems "unexpected spare cell $name"
   }
 }

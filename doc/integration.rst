@@ -411,7 +411,7 @@ Spare cells
 
 Both levels carry groups of spare cells for a logic fix in metal alone (Sabahel-REL plan, section Spare cells). ``make handoff`` lists them in ``LEVEL/LEVEL.spares``, one line a cell with its cell, origin, orientation and group. ``flow/handoff/spare_list.tcl`` writes the list from the level's final database. Every logic cell of the partition and of the top lies within 40 um of a group.
 
-Each group's spares are named ``spare_gNN_CELL_K``. Their inputs are on the group's tie net ``spare_gNN_low``, which ``spare_tie_gNN`` holds low, and their outputs are open. A fix moves the inputs that it needs from the tie net to the logic and connects the output, with no change below the metal. The spare flops (``SDFHx1``) are clocked, with D, SI and SE on the tie net and QN open, and lie on no scan chain. In the partition and over the top's front end each one is on the clock branch of its nearest registers, and a fix that needs another branch moves its clock pin to a leaf net nearby. In the top's south strip and along the north strip they hang on two chains of spare clock buffers (``spare_clock_*``) fed from the east core tap. Spares, tie cells and chain buffers are ``dont_touch`` in the databases, so an ECO script must lift that on the cells that it wires in. A chip's STA sees the spare flops as registers with a constant input and no load, and ``check_setup`` passes on them.
+Each group's spares are named ``spare_gNN_CELL_K``. Their inputs are on the group's tie net ``spare_gNN_low``, which ``spare_tie_gNN`` holds low, and their outputs are open. A fix moves the inputs that it needs from the tie net to the logic and connects the output, with no change below the metal. The spare flops (``SDFHx1``) are clocked, with D, SI and SE on the tie net and QN open, and lie on no scan chain. In the partition and over the top's front end each one is on the clock branch of its nearest registers, and a fix that needs another branch moves its clock pin to a leaf net nearby. In the top's south strip and along the north strip away from the front end they hang on a spine of spare clock buffers in each strip (``spare_clock_*``), fed from the east core tap. Spares, tie cells and spare clock buffers are ``dont_touch`` in the databases, so an ECO script must lift that on the cells that it wires in. A chip's STA sees the spare flops as registers with a constant input and no load, and ``check_setup`` passes on them.
 
 Sign-off status
 ---------------

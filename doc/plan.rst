@@ -608,7 +608,7 @@ Spare flops
 
 A spare flop's D, SI and SE are tied low and its QN is open, so it lies on no scan chain, and the chains and the scan checks are as before. Its clock pin cannot be tied: sign-off's ``constrained`` check runs ``check_setup``, which reports a register with a constant clock pin as unclocked. So a spare flop is clocked. In the partition and in the top's front end it joins the clock branch of its nearest register, above any load-enable gate (the partition's always-on, filter or walk branch, or a top tap), and the tree builder balances it with the branch's registers. It therefore costs no skew, and its clock stops with its branch. A fix that needs another branch moves the clock pin to a leaf net nearby, which is a metal change.
 
-The top's south strip has no register within reach, and away from the front end the nearest registers of the north strip are the broadcast stages, up to 180 um off. Hung on the tap trees, such flops pulled the tree's leaves apart and read up to 348 ps of clock slew at SS on placement estimates, the stages' own registers 280 ps. These groups instead hold a ``BUFx4`` of a spare clock chain (``spare_clock_gNN``), one chain in each strip, run west and east from a ``BUFx12`` feed at the channel nearest the middle of the row, with a repeater wherever the next group lies more than 60 um away. The tree stage connects the feed to the east core tap. On placement estimates the chain's flops see at most 59 ps of clock slew at SS. The chains' clock power is the spares' main cost in the top.
+The top's south strip has no register within reach, and away from the front end the nearest registers of the north strip are the broadcast stages, up to 180 um off. Hung on the tap trees, such flops pulled the tree's leaves apart and read up to 348 ps of clock slew at SS on placement estimates, the stages' own registers 280 ps. These groups instead hold a ``BUFx4`` (``spare_clock_gNN``) that hangs on a spine of spare clock buffers along its strip: a ``BUFx12`` every 100 um west and east of a root under a ``BUFx12`` feed at the channel nearest the middle of the row, each group on the spine buffer nearest to it. The tree stage connects the feed to the east core tap. A first chain from group to group, 13 buffers deep, clocked its last flops at 1,772 ps at SS, where the top's mean register stands at 616 ps, and a spare flop that late would be of little use on a timed path. The spines' clock power is the spares' main cost in the top.
 
 Every spare but the flops, the tie cells, their nets and the chains' buffers are ``dont_touch`` from the spare stage on, so that repair neither resizes, removes nor buffers them. The flops are held from the end of the tree stage, because the tree builder stops on a ``dont_touch`` sink. ``make handoff`` lists every spare of each level with its place (integration notes, section Spare cells).
 

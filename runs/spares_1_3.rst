@@ -1,0 +1,83 @@
+Spare cells for release 1.3: development runs
+=============================================
+
+Release 1.3 adds spare cell groups to both levels after detailed placement (plan, section Spare cells). These runs were made on 2026-12-28 on our build machine, each level started from release 1.2's own databases up to detailed placement (``build/`` a copy of release 1.2's release build), so every stage before the spares is release 1.2's byte for byte. None of them is a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Run
+     - Commit
+     - What it is
+   * - rel_slice_spares_1
+     - ``51e96a0``, the ECO again at ``6573c12``
+     - Partition with the first group placement (19 groups, two of them low in the channel of banks 0 and 1), to the ECO stage, which failed
+   * - rel_slice_spares_2
+     - ``0c69f6b``
+     - Partition with the channels' lower halves kept out (22 groups)
+   * - rel_top_spares_trial_1
+     - working tree between ``51e96a0`` and ``6573c12`` (the chain with repeaters), the ECO of ``6573c12``
+     - Top on release 1.2's partition views, first group placement (55 groups), spare flops of the strips on a chain from group to group, to GDS and sign-off
+   * - rel_top_spares_trial_2
+     - ``2335096``
+     - Top on release 1.2's partition views, 56 groups, spare flops of the strips on spines
+
+The top trials read release 1.2's partition views and GDS, because the partition's new views were not ready; their layouts are not release 1.3's top.
+
+Spare stage
+-----------
+
+The stage's own lines::
+
+    rel_slice_spares_1: spares: 19 groups (19 full, 0 small), 646 spare cells, 81.4 um2; logic within 35.2 um of a group
+    rel_slice_spares_2: spares: 22 groups (22 full, 0 small), 748 spare cells, 94.3 um2; logic within 35.2 um of a group
+    rel_top_spares_trial_2: spares: 21 groups on the north spare clock spine of 17 buffers
+                            spares: 26 groups on the south spare clock spine of 17 buffers
+                            spares: 56 groups (4 full, 52 small), 864 spare cells, 95.2 um2; logic within 35.1 um of a group
+
+The stage takes 3 to 10 s. Its first version let candidate centres lie just outside the core at its north and east edges (two groups of the partition at x = 208.7 um, beyond the core's 208.2), which the second version no longer allows.
+
+Clocks of the top's spare flops
+-------------------------------
+
+A spare flop first took the clock branch of its nearest register at both levels. In the partition that is always a register a few um away, and the tree builder took the 76 spare flops into the always-on (4), filter (44) and walk (28) branches. In the top the nearest register of a south-strip group lies in the north strip, past a partition, and the tree builder hung those flops on leaves of the broadcast stages' taps. On placement estimates after the tree stage (our clock-pin slew script at SS)::
+
+    slew spare_g12_SDFHx1_0/CLK    348.5 ps  clkbuf_3_5_0_clk_tap_stage0, 175.4 um away
+    slew clock_running[1]_reg/CLK   83.5 ps  clkbuf_3_5_0_clk_tap_stage0, 72.2 um away
+
+Moving only the south strip's flops to a chain of their own left the north strip's far groups on the stage taps, which then gave the stages' own registers 280 ps. With both strips' far groups (a register more than 40 um off) on chains from group to group, with a repeater every 60 um, the spare flops read at most 58.9 ps and the design's registers no more than before. The chain was deep, though: after routing (rel_top_spares_trial_1) the final report read::
+
+    skew SS: mean latency 616.0 ps, 328.3 to 1772.1 ps over 1479 registers
+
+so the last flops of a chain were clocked about 1.16 ns after the top's mean register, too late to serve a fix on a timed path. The spine of rel_top_spares_trial_2 replaces the chain.
+
+ECO stages
+----------
+
+rel_slice_spares_1 routed cleanly (``route: 0 nets unrouted, 0 router markers``), but the ECO's full re-route left one marker::
+
+    eco: marker violation type: Metal Spacing srcs: net:VSS net:net3270 bbox = (24.3720, 63.1970) - (24.3900, 63.2110) on Layer M3
+
+It lies just below the channel of banks 0 and 1, where the first placement had put two groups (at y = 68.3 and 73.7 um) among the pair's SRAM interface and hold buffers, and ``net3270`` is a scan enable net of 33 row buffer flops. Routing that net again on its own in the ECO session, twice, gave the same marker, so that repair was taken out again, and the groups now stay out of the lower half of every pair's channel (rel_slice_spares_2).
+
+In rel_top_spares_trial_1 the top's ECO stopped in its setup repair::
+
+    slack extracted SS capture: setup -11.7 ps (tns -14.8), hold 61.1 ps (tns 0.0)
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The same session with ``repair_timing -skip_buffer_removal`` repaired to 0.0 ps (the lockup latches borrow) and routed with no marker, and the top's ECO now repairs without buffer removal.
+
+Partition clock tree
+--------------------
+
+The tree stage now splits any upper tree net that also clocks registers, the attempt that ``signoff/pending`` named for ``rel_slice_clock_skew``. In rel_slice_spares_1 the new tree hung no register on an upper net (``cts: 0 upper tree nets split``), and the ECO swapped every leaf to RVT::
+
+    clock leaves: 568 leaf buffers swapped to RVT, 0 kept in SLVT for slew, 0 not SLVT
+
+so the SLVT leaf that clocked its register 16 ps early in release 1.2 is gone from this tree.
+
+Not run yet
+-----------
+
+The top on the partition of rel_slice_spares_2, its sign-off and own checks, the DRC draws of release 1.3's GDS and the release run of 1.3.

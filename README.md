@@ -15,11 +15,11 @@ The current release is 1.2, commit `6c79137`. Its release run was one `make sign
 | `rel_slice` | **SIGNOFF PASS**, 28 checks in every mode and corner, lock included |
 | `rel_top` | **SIGNOFF OPEN**, 28 checks passing, open on the `tool:` row of DRC rule M4.W.3 alone |
 
-The M4.W.3 row is open because the top's DRC reads the partitions' macros as empty cells, so the M4 pads of the vias onto their pins stand alone (392 markers). The own check `make own-nested-macro-pins` stands in and finds every marker on such a pin. Only SIGNOFF PASS is signed off, so the block is not.
+The M4.W.3 row is open because the top's DRC reads the partitions' macros as empty cells (392 markers, all on macro pins by `make own-nested-macro-pins`, which stands in). Only SIGNOFF PASS is signed off; the block is not.
 
-Release 1.2 gives chip integration Liberty views with arcs on every timed pin, early views for min analysis, one SDC a mode and corner that needs no file of the sign-off command, a check of the views against the layout, and DRC on eight more draws (Sabahel-REL release notes, Release 1.2).
+Release 1.3, in work since `51e96a0`, adds spare cell groups to both levels for fixes in metal alone (Sabahel-REL plan, section Spare cells): 22 groups with 748 spares in the partition and 56 with 864 in the top, every logic cell within 40 um of a group, checked by `make own-spares`. Development runs: `runs/spares_1_3.rst`. Its release run has not been made, and the figures below are release 1.2's.
 
-Closed: the specification, plan, design review, model checks and integration notes, the RTL (frozen at `3d6b427`), both benches with their coverage and mutant bars, both levels to GDS with their ECO stages, flat timing in every mode at SS and FF, every own check and the hand-off. Each release's notes are in the Sabahel-REL release notes.
+Closed for 1.2: the specification, plan, design review, model checks, integration notes, the RTL (frozen at `3d6b427`), both benches with their coverage and mutant bars, both levels to GDS, flat timing at SS and FF, every own check and the hand-off (Sabahel-REL release notes).
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Release run of 1.2: S is rel_slice_release_1_2, T is rel_top_release_1_2.
 | Coverage (lines, branches) | 90% | 100%, 100% | 99.4%, 98.6% | S, T sign-off, also CI |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 19 of 20 | S, T sign-off, also CI |
 
-Full load in the ratios is sign-off's cell power over the sustained walks, the macros weighted by their enable duty. `runs/signoff.csv` holds the recorded figures of both levels (release 1.0's are in `runs/signoff_release_1_0.csv`).
+Full load in the ratios is sign-off's cell power over the sustained walks, the macros weighted by their enable duty. `runs/signoff.csv` holds the recorded figures of both levels (release 1.0's in `runs/signoff_release_1_0.csv`).
 
 ## Open
 
@@ -70,7 +70,7 @@ The project needs the installed tools `yosys` (with `read_slang`), `openroad`, `
 | `make place`, `make gds`, `make views`; `make top-place`, `make top-gds` and the other `top-*` targets | Each level stage by stage, each stage keyed to the content of its inputs |
 | `make signoff-slice`, `make top-signoff`; `make tb-slice`, `make -f tb/top.mk top-bench` | The sign-off command on one level; the two benches as it runs them |
 | `make model` | The Murphi models |
-| `make own-checks` | Scan shift, four-state reset, clock edges, power ratios, Vt share, flat timing, total drop, M4.W.3 markers, netlist BIST, clock stops, the hand-off views against the layout; `make own-checks-bad` fails each on a damaged input |
+| `make own-checks` | Scan shift, four-state reset, clock edges, power ratios, Vt share, flat timing, total drop, M4.W.3 markers, netlist BIST, clock stops, the views against the layout, spare groups, the top's setup without its latches; `make own-checks-bad` fails each on a damaged input |
 | `make handoff` | Views, netlists, parasitics, SDC, scan chains, power and drop reports of both levels into `build/handoff/` with a manifest, and the check of its SDCs (33 minutes in 1.2's release run) |
 
 `build/` links to a folder under `/var/cache` and is never committed.

@@ -63,3 +63,6 @@ rel_top_drc_seed7,2026-12-27,b5ce510,top,6_final,,,,,658,,,"sign-off DRC alone (
 rel_top_drc_seed8,2026-12-27,b5ce510,top,6_final,,,,,426,,,"sign-off DRC alone (--only drc --seed 8) on release 1.1's GDS: 448 of 2236 windows, 426 M4.W.3 markers (the tool: row), all on macro supply pins by make own-nested-macro-pins, no other rule; runs/handoff_1_2.rst"
 rel_slice_release_1_2,2026-12-28,6c79137,partition,6_final,17.3,0,12.9,0,0,4645.5,54.1,"release 1.2's release run (make signoff RECORD=1 from a fresh clone, 2026-12-27 21:29 to 2026-12-28): SIGNOFF PASS, 28 checks, lock included; every stage output byte for byte as rel_slice_release_1_1_2 (SPEF without its date line); recorded figures unchanged; 0 router markers after detailed route and ECO"
 rel_top_release_1_2,2026-12-28,6c79137,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,"release 1.2's release run on the partitions above: SIGNOFF OPEN on the M4.W.3 tool row alone (392 markers, tried again with sign-off 1.6d; all on macro pins by make own-nested-macro-pins), 28 checks passing; every stage output byte for byte as rel_top_release_1_1_2 (SPEF without its date line); recorded figures unchanged; every own check passed"
+rel_slice_spares_1,2026-12-28,51e96a0,partition,6_4_eco,31.9,0,-3.3,0,1,,,"release 1.2's databases to detailed placement, then 19 spare groups (646 spares, 81.4 um2): tree split no upper net, ECO swapped 568 leaves to RVT with none kept in SLVT; ECO full re-route left 1 M3 spacing marker (VSS and net3270 below the channel of banks 0 and 1), routing the net again (6573c12) left it; slack at the ECO's extraction before repair; runs/spares_1_3.rst"
+rel_slice_spares_2,2026-12-28,0c69f6b,partition,6_3_detail_route,21.3,0,14.1,0,1,,,"22 spare groups (748 spares, 94.3 um2), the lower halves of the pairs' channels kept out: detailed route left 1 M3 spacing marker (VSS and net3293 at 140.5 45.3 in the crossbar band); slack of the global route's repair; runs/spares_1_3.rst"
+rel_top_spares_trial_1,2026-12-28,6573c12,top,6_final,0.0,0,19.1,0,366,2145.8,86.5,"trial on release 1.2's partition views and GDS, 55 spare groups, far spare flops on chains from group to group: sign-off 26 checks passed (constrained, clocks, lvs, equiv and gatesim among them), levels and record failed as the trial holds no partition run, DRC open on 366 M4.W.3 markers; clock skew 1.44 ns from the chains' flops; runs/spares_1_3.rst"

@@ -61,6 +61,12 @@ rel_slice_spares_1 routed cleanly (``route: 0 nets unrouted, 0 router markers``)
 
 It lies just below the channel of banks 0 and 1, where the first placement had put two groups (at y = 68.3 and 73.7 um) among the pair's SRAM interface and hold buffers, and ``net3270`` is a scan enable net of 33 row buffer flops. Routing that net again on its own in the ECO session, twice, gave the same marker, so that repair was taken out again, and the groups now stay out of the lower half of every pair's channel (rel_slice_spares_2).
 
+rel_slice_spares_2 then stopped one stage earlier, at the detailed route, on a marker of the same kind elsewhere::
+
+    route: marker violation type: Metal Spacing srcs: net:VSS net:net3293 bbox = (140.4720, 45.3290) - (140.4900, 45.3430) on Layer M3
+
+This one lies in the crossbar band, on the M3 pad of the grid's via stack where the VSS rail at y = 45.36 um meets the M5 strap at x = 140.38 um, with no spare group near. Both markers are a signal wire on M3 against such a pad, in places that the spares only touched by moving the placement, and release 1.2's routes had none. So the groups' places are not their whole cause, and the routing stages need a repair of their own for such a marker. A trial that routes again every net with a pin within 3 um of the marker (184 nets) on rel_slice_spares_2's failed database was started; its result is below.
+
 In rel_top_spares_trial_1 the top's ECO stopped in its setup repair::
 
     slack extracted SS capture: setup -11.7 ps (tns -14.8), hold 61.1 ps (tns 0.0)
@@ -76,6 +82,11 @@ The tree stage now splits any upper tree net that also clocks registers, the att
     clock leaves: 568 leaf buffers swapped to RVT, 0 kept in SLVT for slew, 0 not SLVT
 
 so the SLVT leaf that clocked its register 16 ps early in release 1.2 is gone from this tree.
+
+Top sign-off with spares
+------------------------
+
+``make top-signoff`` on rel_top_spares_trial_1 (chains, release 1.2's partition) passed 26 checks, among them ``constrained`` (``check_setup`` clean with the clocked spare flops), ``clocks`` (clock-pin slew 37.6 ps at TT, within 60), ``equiv``, ``gatesim``, ``lvs``, ``electrical`` and ``slack`` (setup 0.0 ps at the lockup latches, hold +19.1 ps). ``levels`` and ``record`` failed because the trial's build holds no partition sign-off run, and DRC was open on the M4.W.3 ``tool:`` row (366 markers). Its clock skew read 1.44 ns, from the chains' last flops.
 
 Not run yet
 -----------

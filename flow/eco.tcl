@@ -144,6 +144,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
 }
 detailed_route -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 0
+reroute_markers $::env(REPORT_DIR)/6_4_eco_drc.rpt $route_end_iteration
 global_connect
 check_placement -verbose
 check_routing eco $::env(REPORT_DIR)/6_4_eco_drc.rpt $::env(OUT_DB)

@@ -65,7 +65,7 @@ rel_slice_spares_2 then stopped one stage earlier, at the detailed route, on a m
 
     route: marker violation type: Metal Spacing srcs: net:VSS net:net3293 bbox = (140.4720, 45.3290) - (140.4900, 45.3430) on Layer M3
 
-This one lies in the crossbar band, on the M3 pad of the grid's via stack where the VSS rail at y = 45.36 um meets the M5 strap at x = 140.38 um, with no spare group near. Both markers are a signal wire on M3 against such a pad, in places that the spares only touched by moving the placement, and release 1.2's routes had none. So the groups' places are not their whole cause, and the routing stages need a repair of their own for such a marker. A trial that routes again every net with a pin within 3 um of the marker (184 nets) on rel_slice_spares_2's failed database was started; its result is below.
+This one lies in the crossbar band, on the M3 pad of the grid's via stack where the VSS rail at y = 45.36 um meets the M5 strap at x = 140.38 um, with no spare group near. Both markers are a signal wire on M3 against such a pad, in places that the spares only touched by moving the placement, and release 1.2's routes had none. So the groups' places are not their whole cause, and the routing stages need a repair of their own for such a marker. On rel_slice_spares_2's failed database, a session that routed again every net with a pin within 3 um of the marker (184 nets) came out clean after eight passes of the router (655, then 271 markers, down to ``fix2: 0 markers``, about 40 minutes on 6 threads beside other runs). The routing stages of both levels now end with that repair (``reroute_markers`` in ``flow/route_check.tcl``, up to two rounds) before their check; on the failed database's report it picks the same 184 nets. No build has yet run through it.
 
 In rel_top_spares_trial_1 the top's ECO stopped in its setup repair::
 

@@ -9,6 +9,7 @@ read_db $::env(IN_DB)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route -output_drc $::env(REPORT_DIR)/6_3_route_drc.rpt \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
+reroute_markers $::env(REPORT_DIR)/6_3_route_drc.rpt $route_end_iteration
 
 # Antennas on the routed wires
 set antenna_count [check_antennas -report_file $::env(REPORT_DIR)/6_3_antenna.rpt]

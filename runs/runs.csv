@@ -66,3 +66,4 @@ rel_top_release_1_2,2026-12-28,6c79137,top,6_final,0.0,0,14.8,0,392,2070.4,86.4,
 rel_slice_spares_1,2026-12-28,51e96a0,partition,6_4_eco,31.9,0,-3.3,0,1,,,"release 1.2's databases to detailed placement, then 19 spare groups (646 spares, 81.4 um2): tree split no upper net, ECO swapped 568 leaves to RVT with none kept in SLVT; ECO full re-route left 1 M3 spacing marker (VSS and net3270 below the channel of banks 0 and 1), routing the net again (6573c12) left it; slack at the ECO's extraction before repair; runs/spares_1_3.rst"
 rel_slice_spares_2,2026-12-28,0c69f6b,partition,6_3_detail_route,21.3,0,14.1,0,1,,,"22 spare groups (748 spares, 94.3 um2), the lower halves of the pairs' channels kept out: detailed route left 1 M3 spacing marker (VSS and net3293 at 140.5 45.3 in the crossbar band); slack of the global route's repair; runs/spares_1_3.rst"
 rel_top_spares_trial_1,2026-12-28,6573c12,top,6_final,0.0,0,19.1,0,366,2145.8,86.5,"trial on release 1.2's partition views and GDS, 55 spare groups, far spare flops on chains from group to group: sign-off 26 checks passed (constrained, clocks, lvs, equiv and gatesim among them), levels and record failed as the trial holds no partition run, DRC open on 366 M4.W.3 markers; clock skew 1.44 ns from the chains' flops; runs/spares_1_3.rst"
+rel_top_spares_trial_2,2026-12-28,2335096,top,6_final,0.0,0,17.0,0,0,,,"trial on release 1.2's partition views and GDS, 56 spare groups, far spare flops on spines of clock buffers: 0 router markers after detailed route and ECO; latest spare flop 1176.4 ps at SS against a mean of 606.1 (1772.1 on the chains of trial 1); sign-off not run; runs/spares_1_3.rst"

@@ -83,6 +83,12 @@ The tree stage now splits any upper tree net that also clocks registers, the att
 
 so the SLVT leaf that clocked its register 16 ps early in release 1.2 is gone from this tree.
 
+The spines of rel_top_spares_trial_2 brought the latest spare flop from 1,772 to 1,176 ps at SS (final report, 6_final_SS)::
+
+    skew SS: mean latency 606.1 ps, 331.4 to 1176.4 ps over 1484 registers
+
+That is still 570 ps after the top's mean register, from the feed's place at the east core tap and up to nine spine buffers in series. A spare flop at a spine's far end therefore needs its clock moved, or the fix's timing must allow for it. This is a weakness of the spare plan that is not closed. Feeding each spine from the taps nearer its ends is the next step, and no build of it was made. The trial routed with no marker after detailed route and ECO, with setup 0.0 ps (latches borrow) and hold +54.7 ps at SS, +17.0 ps at FF, by the top's own reports.
+
 Top sign-off with spares
 ------------------------
 
@@ -91,4 +97,6 @@ Top sign-off with spares
 Not run yet
 -----------
 
-The top on the partition of rel_slice_spares_2, its sign-off and own checks, the DRC draws of release 1.3's GDS and the release run of 1.3.
+A partition build through the new marker repair, the top on the new partition, both levels' sign-off and own checks (``make own-spares`` and ``make own-latch-margin`` have run only on test databases and release 1.2's sign-off build), the DRC draws of release 1.3's GDS and the release run of 1.3. ``make own-latch-margin`` on release 1.2's sign-off build reads, at SS, setup +19.2 ps without the lockup latches in func, capture and bist (from ``sl7_tagr_scope[111]``) and +5,595.3 ps in shift, and a largest borrow of 2.9 ps of a 600.3 ps limit, which matches sign-off's worst setup in every mode.
+
+A local ``.ci/run`` on a clean clone of ``f0f242b`` passed 6 of 6 steps.

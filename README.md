@@ -17,7 +17,7 @@ The current release is 1.2, commit `6c79137`. Its release run was one `make sign
 
 The M4.W.3 row is open because the top's DRC reads the partitions' macros as empty cells (392 markers, all on macro pins by `make own-nested-macro-pins`, which stands in). Only SIGNOFF PASS is signed off; the block is not.
 
-Release 1.3, in work since `51e96a0`, adds spare cell groups to both levels for fixes in metal alone (Sabahel-REL plan, section Spare cells): 22 groups with 748 spares in the partition and 56 with 864 in the top, every logic cell within 40 um of a group, checked by `make own-spares`. Development runs: `runs/spares_1_3.rst`. Its release run is still to come; the figures below are 1.2's.
+Release 1.3, in work, adds spare cell groups to both levels for fixes in metal alone (Sabahel-REL plan, section Spare cells): 22 groups with 748 spares in the partition and 56 with 864 in the top, every logic cell within 40 um of a group, checked by `make own-spares`. Development runs and what is still open: `runs/spares_1_3.rst`. Its release run is still to come; the figures below are 1.2's.
 
 Closed for 1.2: the specification, plan, design review, model checks, integration notes, the RTL (frozen at `3d6b427`), both benches with their coverage and mutant bars, both levels to GDS, flat timing at SS and FF, every own check and the hand-off (Sabahel-REL release notes).
 

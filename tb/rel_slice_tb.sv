@@ -117,7 +117,9 @@ module rel_slice_tb;
   logic [31:0]  op_mask = 32'h0;
   logic [7:0]   walk_scope = 8'h0;
   logic         check_memory = 1'b0;
-  logic         release_done;
+  logic         release_done = 1'b0;
+  logic [7:0]   done_scope = 8'h0;
+  logic [15:0]  done_sync_id = 16'h0;
   logic [15:0]  rpt_queued;
   logic [15:0]  op_pending;
   logic [31:0]  op_blocked_cycles;
@@ -216,8 +218,8 @@ module rel_slice_tb;
     .walk_scope        (walk_scope),
     .engine_reset      (!rst_n),
     .release_done      (release_done),
-    .release_scope     (release_scope),
-    .release_sync_id   (release_sync_id),
+    .release_scope     (done_scope),
+    .release_sync_id   (done_sync_id),
     .check_memory      (check_memory),
     .rpt_valid         (rpt_valid),
     .rpt_ready         (rpt_ready),
@@ -387,8 +389,6 @@ module rel_slice_tb;
 
   // hash table of the reference model
   logic [15:0] hash_file [8192];
-
-  assign release_done = cmd_done && release_outstanding && release_answered && rst_n;
 
   function automatic void fail(input string text);
     errors++;
@@ -564,6 +564,10 @@ module rel_slice_tb;
     if (last_tag_set >= 496 && cycle - last_transfer > done_latency) begin
       done_latency = cycle - last_transfer;
     end
+    // the slice model checks the release at the next edge, when this process has settled
+    release_done <= 1'b1;
+    done_scope <= release_scope;
+    done_sync_id <= release_sync_id;
     release_outstanding = 1'b0;
     release_answered = 1'b0;
     releases_done++;
@@ -723,6 +727,7 @@ module rel_slice_tb;
     bit wb_taken;
     purpose_t p;
     cycle++;
+    release_done <= 1'b0;
 
     // reset
     if (rst_n && reset_age != 0) begin
@@ -886,7 +891,7 @@ module rel_slice_tb;
 
       // exact sweep
       if (exact_sweep) begin
-        if (sts_exact && !exact_sweep_was_set && cycle - exact_sweep_answer < SWEEP_CYCLES) begin
+        if (sts_exact && cycle - exact_sweep_answer < SWEEP_CYCLES) begin
           fail($sformatf("exact set %0d cycles after the sync answer, within the sweep", cycle - exact_sweep_answer));
           exact_sweep = 1'b0;
           model_exact = 1'b1;
@@ -906,8 +911,9 @@ module rel_slice_tb;
           fail("rpt_ready high during the exact sweep");
         end
       end
-      else if (rst_n && !reset_acted && cycle > exact_settle && sts_exact !== model_exact) begin
-        fail($sformatf("sts_exact is %b, the model's exact is %b", sts_exact, model_exact));
+      else if (rst_n && !reset_acted && cycle > exact_settle && sts_exact !== (model_exact && !exact_outstanding)) begin
+        fail($sformatf("sts_exact is %b, the model's exact is %b with %s exact request outstanding", sts_exact, model_exact,
+                       exact_outstanding ? "an" : "no"));
         exact_settle = cycle + EXACT_LAG;
       end
       if (visible_probe != 0 && !sts_exact) begin
@@ -1056,6 +1062,10 @@ module rel_slice_tb;
           exact_requests_merged++;
         end
         else begin
+          // sts_exact reads 0 from the second cycle after a request that the partition takes
+          if (model_exact) begin
+            exact_settle = later(exact_settle, cycle + 1);
+          end
           exact_outstanding = 1'b1;
           p.is_release = 1'b0;
           p.cancelled = 1'b0;
@@ -1698,6 +1708,34 @@ module rel_slice_tb;
     issue_release(scope_1);
     if (dut_walk.size() != 0) begin
       fail("release of a clean scope after the exact sweep sent tag requests");
+    end
+
+    // a request while exact is set, alone or beside a release: a store made once sts_exact, read from
+    // the second cycle after the request, shows the bit is written back by the next release of its scope
+    for (int k = 0; k < 4; k++) begin
+      int n = 0;
+      set = 9'(9'h0C5 + 9'(37 * k));
+      slice_op(SLICE_REPLACE, set, 4'(3 + k), 2'h0, 8'(8'h5D + 8'(k)), 1'b0);
+      wait_drained();
+      if (sts_exact !== 1'b1) begin
+        fail("sts_exact low before a second exact request");
+      end
+      if (k % 2 == 0) begin
+        exact_request();
+      end
+      else begin
+        release_with_exact(scope_2);
+      end
+      step();
+      while (sts_exact !== 1'b1) begin
+        step();
+        if (++n > SWEEP_CYCLES + 400) give_up("sts_exact after a second exact request");
+      end
+      slice_op(SLICE_STORE, set, 4'(3 + k), 2'(k), 8'h0, 1'b1);
+      wait_exact_settled();
+      wait_release();
+      wait_drained();
+      issue_release(8'(8'h5D + 8'(k)));
     end
 
     // a release walking while an exact request is answered

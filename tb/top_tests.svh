@@ -632,6 +632,11 @@
     write_reg(ADDR_EXACT_REQUEST, 32'h5A);
     poll_reg(ADDR_EXACT_STATUS, 32'hFF, 32'hFF, SWEEP_CYCLES + 400);
 
+    // a request while exact is set: a read after the write's response shows the bit clear until the sweep
+    write_reg(ADDR_EXACT_REQUEST, 32'hC3);
+    expect_reg(ADDR_EXACT_STATUS, 32'h3C);
+    poll_reg(ADDR_EXACT_STATUS, 32'hFF, 32'hFF, SWEEP_CYCLES + 400);
+
     // filtered walks over random stores
     set_traffic(8'hFF, TRAFFIC_RANDOM, 8'd96);
     wait_cycles(800);

@@ -82,6 +82,8 @@ module rel_slice (
   logic            release_start;
   logic [7:0]      command_scope;
   logic [7:0]      release_scope;
+  logic            exact;
+  logic            exact_live_next;
   logic            exact_request;
   logic            exact_cancel;
   logic            report_block;
@@ -160,6 +162,7 @@ module rel_slice (
     .cfg_exact_req    (cfg_exact_req),
     .cfg_idle_hold    (cfg_idle_hold),
     .sts_exact        (sts_exact),
+    .exact            (exact),
     .sts_idle         (sts_idle),
     .sts_wb_event     (sts_wb_event),
     .eng_active       (eng_active),
@@ -186,6 +189,7 @@ module rel_slice (
     .release_scope    (command_scope),
     .exact_request    (exact_request),
     .exact_cancel     (exact_cancel),
+    .exact_live_next  (exact_live_next),
     .report_block     (report_block),
     .report_buffered  (report_buffered),
     .report_owed      (report_owed),
@@ -216,7 +220,7 @@ module rel_slice (
     .sts_rpt_event       (sts_rpt_event),
     .report_block        (report_block),
     .eng_active          (eng_active),
-    .exact               (sts_exact),
+    .exact               (exact),
     .release_request     (release_start),
     .release_scope       (release_scope),
     .exact_request       (exact_request),
@@ -237,7 +241,8 @@ module rel_slice (
     .sweep_address       (sweep_address),
     .sweep_accept        (sweep_accept),
     .buffered            (report_buffered),
-    .owed                (report_owed)
+    .owed                (report_owed),
+    .exact_live_next     (exact_live_next)
   );
 
   // Bank queues
@@ -418,7 +423,7 @@ module rel_slice (
     .probe_valid      (probe_valid),
     .probe_nonzero    (probe_nonzero),
     .underflow        (underflow),
-    .exact            (sts_exact),
+    .exact            (exact),
     .tagq_valid       (tagq_valid),
     .tagq_set         (tagq_set),
     .tagq_ready       (tagq_ready),

@@ -48,7 +48,8 @@ module rpt_in
   output logic       sweep_accept,
 
   output logic       buffered,
-  output logic       owed
+  output logic       owed,
+  output logic       exact_live_next
 );
 
   logic [1:0] slot_kind [2];
@@ -201,21 +202,30 @@ module rpt_in
     else begin
       release_pending <= release_wanted & ~issue_release;
 
+      exact_live <= exact_live_next;
+
       // A request while one is live merges with it, and one in the same cycle as a cancel starts anew.
       if (exact_request && (!exact_live || exact_cancel)) begin
-        exact_live    <= 1'b1;
         exact_pending <= 1'b1;
       end
       else if (exact_cancel) begin
-        exact_live    <= 1'b0;
         exact_pending <= 1'b0;
       end
-      else if (exact_sweep_done) begin
-        exact_live <= 1'b0;
-      end
-      else if (issue_exact) begin
+      else if (issue_exact && !exact_sweep_done) begin
         exact_pending <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    if (exact_request && (!exact_live || exact_cancel)) begin
+      exact_live_next = 1'b1;
+    end
+    else if (exact_cancel || exact_sweep_done) begin
+      exact_live_next = 1'b0;
+    end
+    else begin
+      exact_live_next = exact_live;
     end
   end
 

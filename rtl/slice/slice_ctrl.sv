@@ -20,6 +20,7 @@ module slice_ctrl (
   input  logic       cfg_exact_req,
   input  logic [7:0] cfg_idle_hold,
   output logic       sts_exact,
+  output logic       exact,
   output logic       sts_idle,
   output logic       sts_wb_event,
   output logic       eng_active,
@@ -49,6 +50,7 @@ module slice_ctrl (
   output logic [7:0] release_scope,
   output logic       exact_request,
   output logic       exact_cancel,
+  input  logic       exact_live_next,
   output logic       report_block,
   input  logic       report_buffered,
   input  logic       report_owed,
@@ -155,14 +157,27 @@ module slice_ctrl (
 
   // Exact. BIST and the sweep after it clear exact, so both cancel an exact request. The slice drops
   // the sync answer that such a request still waits for.
-  assign exact_cancel = (sts_exact & (|underflow)) | bist_start | bist_end;
+  assign exact_cancel = (exact & (|underflow)) | bist_start | bist_end;
 
+  always_ff @(posedge clk) begin
+    if (reset || exact_cancel) begin
+      exact <= 1'b0;
+    end
+    else if (exact_sweep_done) begin
+      exact <= 1'b1;
+    end
+  end
+
+  // The status reads 0 while a taken exact request is live, from the second cycle after its
+  // cfg_exact_req until the sweep that answers it sets exact or a cancel ends it, so software never
+  // reads exact as set before that sweep. exact itself, which the filter and the walks use, is
+  // unchanged by the request.
   always_ff @(posedge clk) begin
     if (reset || exact_cancel) begin
       sts_exact <= 1'b0;
     end
-    else if (exact_sweep_done) begin
-      sts_exact <= 1'b1;
+    else begin
+      sts_exact <= (exact | exact_sweep_done) & ~exact_live_next;
     end
   end
 

@@ -15,6 +15,12 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 SIGNOFF ?= signoff
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
+# Spare cell groups (flow/spares.tcl) go in only with SPARES=1; without them the tree stage reads
+# the placed database, as in release 1.2
+SPARES ?= 0
+export SPARES
+spare_input = $(if $(filter 1,$(SPARES)),$(1)/5_3_spares.odb,$(1)/5_2_detail_place.odb)
+
 # Partition flow
 PARTITION := rel_slice
 BUILD := build/$(PARTITION)
@@ -150,7 +156,7 @@ $(BUILD)/5_3_spares.odb: $(BUILD)/5_2_detail_place.odb $(BUILD)/5_3_spares.stamp
 	@grep -E "^spares:" $(LOGS)/5_3_spares.log
 
 # Clock tree, then timing and hold repair at both repair corners
-$(BUILD)/6_1_cts.odb: $(BUILD)/5_3_spares.odb $(BUILD)/6_1_cts.stamp
+$(BUILD)/6_1_cts.odb: $(call spare_input,$(BUILD)) $(BUILD)/6_1_cts.stamp
 	$(call run_stage,IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/cts.tcl,6_1_cts)
 	@grep -E "^(cts:|slack|Design area)" $(LOGS)/6_1_cts.log
 

@@ -42,9 +42,9 @@ define handoff_layout
 	  IN_DB=build/$(1)/6_final.odb SHIFT_SDC=constraints/$(1)_shift.sdc OUT_CHAINS=$(HANDOFF)/$(1)/$(1).scan \
 	  $(if $(3),BLOCK_CHAINS=$(3)) $(HANDOFF_OPENROAD) flow/handoff/scan_chains.tcl)
 	@grep "^chains: .* in " $(HANDOFF_WORK)/steps/$(1)_scan.log
-	@$(call handoff_step,$(1)_spares,$(HANDOFF)/$(1)/$(1).spares,\
-	  IN_DB=build/$(1)/6_final.odb OUT_LIST=$(HANDOFF)/$(1)/$(1).spares $(HANDOFF_OPENROAD) flow/handoff/spare_list.tcl)
-	@grep "^spares: " $(HANDOFF_WORK)/steps/$(1)_spares.log
+	$(if $(filter 1,$(SPARES)),@$(call handoff_step,$(1)_spares,$(HANDOFF)/$(1)/$(1).spares,\
+	  IN_DB=build/$(1)/6_final.odb OUT_LIST=$(HANDOFF)/$(1)/$(1).spares $(HANDOFF_OPENROAD) flow/handoff/spare_list.tcl))
+	$(if $(filter 1,$(SPARES)),@grep "^spares: " $(HANDOFF_WORK)/steps/$(1)_spares.log)
 
 endef
 

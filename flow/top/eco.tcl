@@ -60,9 +60,13 @@ global_route -start_incremental
 # margin of 10%, on a 70 um net from an AO21x1; the ECO keeps the placement stages' 20%.
 set eco_slew_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-# Without buffer removal: in a trial build with the spare groups in, removing a buffer stopped
+# With spare groups in, without buffer removal: in such a trial build, removing a buffer stopped
 # the incremental global route with GRT-0703 (no route segment at a pin).
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+if {[llength [get_cells -quiet spare_*]] > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 report_slack repaired
 
 # Only new and resized cells move in legalization

@@ -160,7 +160,7 @@ top_hold = in=$(1); for session in $(or $(5),$(TOP_HOLD_SESSIONS)); do corner=$$
 
 # Tree below the trunk's taps, balanced to the partitions, setup and hold repair at the slow
 # corner; then hold at the fast corner in a session of its own
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_3_spares.odb $(TOP_BUILD)/6_1_cts.stamp $(VIEW_LIBS)
+$(TOP_BUILD)/6_1_cts.odb: $(call spare_input,$(TOP_BUILD)) $(TOP_BUILD)/6_1_cts.stamp $(VIEW_LIBS)
 	$(call top_stage,IN_DB=$< OUT_DB=$(TOP_BUILD)/6_1_cts_ss.odb $(TOP_OPENROAD) flow/top/cts.tcl,6_1_cts)
 	@grep -E "^(cts:|slack|Design area)" $(TOP_LOGS)/6_1_cts.log | grep -v "cts: round"
 	$(call top_hold,$(TOP_BUILD)/6_1_cts_ss.odb,$@,6_1_cts,)

@@ -10,7 +10,8 @@ OWN_LEVELS := rel_slice rel_top
 # The specification's limit of SLVT cells (Sabahel-REL plan, section Vt)
 OWN_SLVT_LIMIT_PCT := 28
 OWN_CHECKS := own-scan-shift own-reset-unknowns own-clock-edges own-power own-vt-utilization own-flat-timing own-ir-total \
-  own-nested-macro-pins own-view-check own-bist-netlist own-clock-stops own-spares own-latch-margin
+  own-nested-macro-pins own-view-check own-bist-netlist own-clock-stops own-latch-margin \
+  $(if $(filter 1,$(SPARES)),own-spares)
 
 # Newest database of a level
 own_newest_db = $(shell ls -t build/$(1)/[0-9]_*.odb 2>/dev/null | head -1)

@@ -39,6 +39,8 @@ module rel_top_register_bridge (
   logic [16:0] request_sample;
   logic [16:0] request_seen;
   logic [16:0] request_pulse;
+  logic [4:0][7:0] exact_request_age;
+  logic [7:0]  exact_hidden;
   logic [5:0]  core_read_word;
   logic [31:0] report_selected;
   logic [31:0] writeback_selected;
@@ -65,6 +67,22 @@ module rel_top_register_bridge (
   assign counter_clear_pulse = request_pulse[15:8];
   assign bist_start_pulse    = request_pulse[16];
 
+  // An exact request reaches a partition's sts_exact five core edges after cfg_exact_req (the
+  // command stage, the partition's input register and its request register), and comes back
+  // through the two status stages. EXACT_STATUS shows each bit of the request clear over that
+  // round trip, so a read whose address is taken after the write's response never sees the value
+  // from before the request; from then on the partition's own sts_exact stays low until the sweep.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      exact_request_age <= '0;
+    end else begin
+      exact_request_age <= {exact_request_age[3:0], cfg_exact_req};
+    end
+  end
+
+  assign exact_hidden = cfg_exact_req | exact_request_age[0] | exact_request_age[1] | exact_request_age[2]
+                      | exact_request_age[3] | exact_request_age[4];
+
   always_ff @(posedge clk) begin
     cfg_idle_hold <= idle_hold;
   end
@@ -76,7 +94,7 @@ module rel_top_register_bridge (
   always_comb begin
     status_value = 32'd0;
     case (core_read_word[3:0])
-      4'h4: status_value = {24'd0, sts_exact};
+      4'h4: status_value = {24'd0, sts_exact & ~exact_hidden};
       4'h5: status_value = {16'd0, clock_running, sts_idle};
       4'h8: status_value = {31'd0, bist_busy};
       4'h9: status_value = {16'd0, bist_fail, 5'd0, bist_pass, bist_done, bist_busy};

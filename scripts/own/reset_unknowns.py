@@ -11,14 +11,14 @@ PERIOD_NS = 1.25
 RESET_CYCLES = 8
 CHECKED_CYCLES = 600
 CONTROL = re.compile(r"(valid|ready|eng_active|cmd_done|sts_\w+|bist_fail|rpt_sync_req|reg_phase)$")
-# sts_exact loses its reset
-DAMAGE = ("rtl/slice/slice_ctrl.sv", r"if \(reset \|\| exact_cancel\)", "if (exact_cancel)")
+# exact, behind sts_exact, loses its reset
+DAMAGE = ("rtl/slice/slice_ctrl.sv", r"if \(reset \|\| exact_cancel\) begin(\s+)exact <=", r"if (exact_cancel) begin\1exact <=")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="designs/NAME.json")
 parser.add_argument("--out", required=True)
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
-parser.add_argument("--damage", action="store_true", help="sts_exact loses its reset")
+parser.add_argument("--damage", action="store_true", help="exact, behind sts_exact, loses its reset")
 parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
 out = Path(args.out)

@@ -59,7 +59,7 @@ Every arc of both views is referred to ``clk``, the block's only clock pin. Thos
     set_multicycle_path -setup 2 -through [get_pins u_rel/s_axil_*]
     set_multicycle_path -hold 1 -through [get_pins u_rel/s_axil_*]
 
-The views hold the top in functional mode. ``test_mode`` and ``scan_en`` are static there, and their arcs are measured with the other pin held at 0, so that the register clock's multiplexer keeps its functional input. ``scan_en`` reaches every scan enable of the block through a slow tree, and its setup value (about 1.6 ns at SS) is far beyond one core period. The chip must hold both pins by case analysis in every mode, as our constraints do. Thirty-five pins of the top have no timing path and so no arc (``flow/handoff/rel_top.untimed``). ``s_axil_arprot`` and ``s_axil_awprot`` are not used, every writable register field lies in bits 7:0 so that only byte 0 of ``s_axil_wdata`` and its strobe are read, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` is 0 for OKAY and SLVERR alike.
+The views hold the top in functional mode. ``test_mode`` and ``scan_en`` are static there, and their arcs are measured with the other pin held at 0, so that the register clock's multiplexer keeps its functional input. ``scan_en`` reaches every scan enable of the block through a slow tree, and its setup value (about 1.6 ns at SS) is far beyond one core period. The chip must hold both pins by case analysis in every mode, as our constraints do. Thirty-five pins of the top have no timing path and so no arc (``flow/handoff/rel_top.untimed``). ``s_axil_arprot`` and ``s_axil_awprot`` are not used. Every writable register field lies in bits 7:0, so only byte 0 of ``s_axil_wdata`` and its strobe are read, except for ``COUNTER_CLEAR_N``, which any write clears. Bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` is 0 for OKAY and SLVERR alike.
 
 The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` give the insertion of ``clk`` over every sink of the level, rise and fall, the partitions' own insertion included. At SS the top's run from 290.4 to 660.1 ps for a rising edge and from 306.9 to 706.6 ps for a falling one. ``write_timing_model`` leaves a macro view's own insertion out, so its top view ended at the partitions' clock pins (350.8 and 377.6 ps). The sinks on ``clk_reg`` lie between 607 and 651 ps at SS, inside that range.
 
@@ -248,6 +248,8 @@ The eight cycles of ``rst_n`` cover one cycle for the pin's edge, two in the syn
 #. ``exact`` is clear, and each release walks all 512 sets of its slice until software has flushed the L2 and set ``exact`` again through ``EXACT_REQUEST`` (interface specification, section Sync answers and ordering).
 
 Either reset may also be used alone. The cycle at which each port goes quiet, and what a reset of one domain does to the other, are given in the interface specification, section Clocks and resets. In ``test_mode`` the synchronizers are bypassed and the reset pins act on their domains directly.
+
+The ``clk_reg`` divider has no reset, so that the register clock runs through both resets, and in a four-state simulation it stays unknown after the resets, and with it the register domain and every control output of the block. A four-state simulation of the block, RTL or hand-off netlist, must set the divider before the resets: hold ``scan_en`` high for one ``clk`` edge with ``test_mode`` low (the divider is held at 0 while ``scan_en`` is high), or deposit 0 on the divider flop (``u_clock_reset.reg_clock_divider`` in the RTL). Silicon starts from either phase, and ``reg_phase`` tells which.
 
 Scan
 ----

@@ -43,10 +43,10 @@ Each domain has its own active-low reset, ``rst_n`` for the core and ``rst_reg_n
      - Effect
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Resets the release front end, power control, BIST controller, event counters and every partition. Releases held by the top are dropped without an acknowledge. Each partition then runs its initialization sweep (256 cycles). ``rel_ready`` and the AXI4-Lite ready outputs stay low from the first cycle the synchronized reset is active until every partition has left reset.
+     - Resets the release front end, power control, BIST controller, event counters and every partition. Releases held by the top are dropped without an acknowledge. Each partition then runs its initialization sweep (256 cycles). ``rel_ready`` and the AXI4-Lite ready outputs stay low from the first cycle the synchronized reset is active until every partition has left reset. ``rel_ready`` rises again 6 ``clk`` cycles after ``rst_n`` rises, and the AXI4-Lite ready outputs at the ``clk_reg`` edge 5 or 6 cycles after it.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (8 ``clk`` cycles)
-     - Resets the AXI4-Lite slave and the register file to the reset values in the register map. A transfer that was accepted and not yet answered is dropped. The core domain keeps running, and sees the reset values of ``SLICE_ENABLE`` and ``IDLE_HOLD``.
+     - Resets the AXI4-Lite slave and the register file to the reset values in the register map. A write accepted but not yet answered when the reset reaches the slave may or may not take effect, and an ``EXACT_REQUEST`` reaches all partitions of its mask or none. The core domain keeps running, and sees the reset values of ``SLICE_ENABLE`` and ``IDLE_HOLD``.
 
 The eight-cycle length of ``rst_n`` covers the synchronizer (2 cycles), the three register stages that carry the reset to the partitions, and the two cycles a partition needs with its clock gates forced open. A reset reaches the logic behind each port a fixed number of cycles after its port falls, and from then until that logic has left reset the port accepts no transfer (every ready output is low) and every valid output is low:
 
@@ -54,7 +54,7 @@ The eight-cycle length of ``rst_n`` covers the synchronizer (2 cycles), the thre
 * ``s_axil_`` ready and valid outputs: from 2 ``clk_reg`` cycles after ``rst_reg_n`` falls, and, for ``rst_n``, from the first ``clk_reg`` edge at which the synchronized core reset is active (at most 4 ``clk`` cycles after ``rst_n`` falls).
 * Slice edge outputs of every partition: from 5 ``clk`` cycles after ``rst_n`` falls, when the reset reaches the partitions.
 
-Here "n cycles after a port falls" means the values that follow the n-th rising edge after the fall. A transfer that completes before these cycles is handled normally. An AXI4-Lite response still owed when either reset reaches the register slave is dropped and never sent. We do not gate ports with the raw reset pins, because an asynchronous pin inside handshake logic would itself be a hazard.
+Here "n cycles after a port falls" means the values that follow the n-th rising edge after the fall. At ``rel_slice``, every slice-edge valid and ready output and ``eng_active`` are low from 1 ``clk`` cycle after ``rst_n`` falls. A transfer on ``rel_``, ``relack_`` or a slice edge that completes before these cycles is handled normally. An AXI4-Lite response still owed when either reset reaches the register slave is dropped and never sent. We do not gate ports with the raw reset pins, because an asynchronous pin inside handshake logic would itself be a hazard.
 
 Slice edge (``rel_slice`` south edge, ``slN_`` at the top)
 ----------------------------------------------------------
@@ -111,7 +111,7 @@ The L2 slice has 512 sets of 16 ways, 128-byte lines of four 32-byte sectors, on
    * - ``eng_active``
      - out
      - 1
-     - Low in reset and in every initialization sweep
+     - Low in reset and in every initialization sweep. Its value while ``bist_mode`` is high is free
 
 Bits of ``secd_data`` and ``wb_data`` are byte ``k`` at ``8*k+7 : 8*k``, with ``secd_mask[k]`` and ``wb_strb[k]`` for that byte.
 
@@ -124,7 +124,7 @@ The partition relies on the slice doing the following, and the testbench's slice
 2. Each cycle with ``rpt_sync_req`` high asks for one report with ``rpt_sync`` 1, placed behind every report that the slice made up to and including that cycle.
 3. A tag request accepted in cycle t is answered with ``tagr_valid`` high in exactly one later cycle. Answers come in request order, at most five cycles after the request. They describe the set as it is when the answer is sent.
 4. A sector request is answered in the same way on ``secd_``, in request order and at most five cycles after it, with the sector's current data and its byte dirty mask. A sector that is no longer dirty is answered with an all-zero mask.
-5. From a ``secd_`` answer with a non-zero mask until that sector's ``wb_`` transfer is accepted, the slice neither stores to that line nor replaces it.
+5. From a ``secd_`` answer with a non-zero mask until that sector's ``wb_`` transfer is accepted or ``eng_active`` falls, the slice neither stores to that line nor replaces it.
 6. The sector stays dirty until its ``wb_`` transfer is accepted. At acceptance the slice writes the strobed bytes to memory, marks the sector clean and reports it clean.
 7. While ``eng_active`` is low, the slice drops every tag answer, sector answer and sync answer that it still owes (a sync report queued but not yet accepted counts as owed), and ignores ``rpt_sync_req``.
 8. The slice accepts a ``wb_`` transfer only when it can queue the sector's clean report.
@@ -163,15 +163,15 @@ Counter rules:
 * A clean report decrements both counters, but only while ``exact`` is set. A counter at 15 is never decremented. A counter at 0 stays at 0 and clears ``exact``.
 * A set is flagged when both of its counters are non-zero.
 
-``exact`` is cleared by a core reset, by memory BIST and by a decrement at zero. It is set only through an exact request (below). While ``exact`` is clear, clean reports are not applied, so counters can only over-count, and every release walks all 512 sets.
+``exact`` is cleared by a core reset and by a decrement at zero. Memory BIST clears ``exact`` when ``bist_mode`` rises. It is set only through an exact request (below). While ``exact`` is clear, clean reports are not applied, so counters can only over-count, and every release walks all 512 sets.
 
 Sync answers and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition sends a ``rpt_sync_req`` pulse for each release command and for each exact request, and keeps their purposes in order. Each ``rpt_sync`` report that it accepts answers the oldest outstanding pulse. A sync report with no pulse outstanding is ignored. At most one release and one exact request are outstanding. An exact request made while one is outstanding, or while its exact sweep runs, is merged with it and sends no pulse. When a release command arrives in the same cycle as an exact request or one cycle after it, or while the exact request's pulse is held back (during an initialization sweep, or behind another pulse), the release's pulse goes first. Otherwise the pulses follow the order of arrival. A cancelled exact request is no longer outstanding, but its pulse still takes the next sync answer, so a new exact request sends a pulse of its own. An exact request made during an initialization sweep is held, and its pulse is sent when the sweep ends. The pulse for an exact request follows the request within 4 cycles when nothing else is pending.
+A partition sends a ``rpt_sync_req`` pulse for each release command and for each exact request, and keeps their purposes in order. Each ``rpt_sync`` report that it accepts answers the oldest outstanding pulse. A sync report with no pulse outstanding is ignored. At most one release and one exact request are outstanding. An exact request made while one is outstanding, or while its exact sweep runs, is merged with it and sends no pulse. A request that reaches the partition in the last 4 cycles of an exact sweep may be merged with it or send a pulse of its own. When a release command arrives in the same cycle as an exact request or one cycle after it, or while the exact request's pulse is held back (during an initialization sweep, or behind another pulse), the release's pulse goes first. Otherwise the pulses follow the order of arrival. A cancelled exact request is no longer outstanding, but its pulse still takes the next sync answer, so a new exact request sends a pulse of its own. An exact request cancelled before its pulse may still send it, and its answer is then consumed without effect. An exact request made during an initialization sweep is held, and its pulse is sent when the sweep ends. The pulse for an exact request follows the request within 4 cycles when nothing else is pending.
 
 * **Release.** The walk of a release sees the effect of every report accepted before the sync answer to its pulse. The decision between a filtered walk and a full walk uses ``exact`` as it stands after those reports.
-* **Exact request.** When the answer arrives, the partition finishes applying every earlier report, holds ``rpt_ready`` low, sets every counter of every bank to zero (256 cycles), then sets ``exact`` and raises ``rpt_ready`` again. ``eng_active`` stays high. Software must make sure that the slice holds no dirty sector, and that no store happens, from the end of its flush until ``EXACT_STATUS`` shows the bit set. Clearing ``exact`` by any cause cancels an outstanding exact request.
+* **Exact request.** When the answer arrives, the partition finishes applying every earlier report, sets every counter of every bank to zero (256 cycles), then sets ``exact`` and raises ``rpt_ready`` again. It holds ``rpt_ready`` low from the cycle after it accepts the answer until ``exact`` is set, 256 to 304 cycles after the answer. ``eng_active`` stays high. Software must make sure that the slice holds no dirty sector, and that no store happens, from the end of its flush until ``EXACT_STATUS``, read after the ``EXACT_REQUEST`` write's response, shows the bit set. Clearing ``exact`` by any cause cancels an outstanding exact request.
 
 A report accepted in cycle 0 is visible to the walker, and to the next report to the same counter, by cycle 7 when no other operation waits for the same bank.
 
@@ -184,8 +184,9 @@ With a report offered in every cycle and no walk, sweep or memory BIST using the
 
 * ``3n + 24``, whatever the scopes
 * ``2n + 24``, when no operation in any bank is for the fifth-last distinct scope that the bank used
+* ``n + 24``, when at most four scopes use each bank
 
-The 24 cycles cover the start of such a stream, where the first misses can still find rows left dirty by earlier reports. For example, six or more scopes in turn whose first counters share a bank, with no other bank serving five of them, get one report every two cycles, and five scopes in turn get one every three. With at most four scopes in each bank every operation hits once the rows are in, and the partition accepts a report in every cycle.
+The 24 cycles cover the start of such a stream, where the first misses can still find rows left dirty by earlier reports. For example, six or more scopes in turn whose first counters share a bank, with no other bank serving five of them, get one report every two cycles, and five scopes in turn get one every three. With at most four scopes in each bank every operation hits once the rows are in.
 
 Release walk
 ------------
@@ -195,9 +196,9 @@ When ``cmd_valid`` is high with ``cmd_scope = S``, the partition pulses ``rpt_sy
 1. With ``exact`` set, the walker reads the eight rows of scope ``S`` and sends one tag request for every flagged set. With ``exact`` clear it sends one for every set. Tag requests go out in ascending set order, at most one a cycle.
 2. Each tag answer is reduced to the sectors whose way holds scope ``S`` and whose dirty bit is set. Each becomes a sector request, in ascending order of ``4*way + sector`` within a set and in tag-answer order across sets.
 3. Each ``secd_`` answer with a non-zero mask is written back on ``wb_``.
-4. ``cmd_done`` is pulsed for one cycle, within 8 cycles after the last ``wb_`` transfer of the release is accepted, or, if the walk found nothing to write back, after the last tag answer has been reduced.
+4. ``cmd_done`` is pulsed for one cycle by the latest of these times: 8 cycles after the last ``wb_`` transfer of the release is accepted (or, if the walk found nothing to write back, after the last tag answer has been reduced), 31 cycles after the last tag request is accepted, and 60 cycles after the sync answer was accepted. The last two come from the group test, which covers all 32 groups of the scope before the walk ends and holds while two flagged groups wait for their tag requests.
 
-At ``cmd_done`` every sector that was dirty under scope ``S`` when the slice sent the sync answer has been written back by this release, or was cleaned by the slice itself in the meantime. A sector that turned dirty after the sync answer may or may not be written back by this release. In the sustained workload (below) a partition sustains one writeback a cycle while it accepts one report a cycle.
+At ``cmd_done`` every sector that was dirty under scope ``S`` in the cycle of the release's ``rpt_sync_req`` pulse has been written back by this release, or was cleaned by the slice itself in the meantime. A sector that turned dirty after the sync answer may or may not be written back by this release. In the sustained workload (below) a partition sustains one writeback a cycle while it accepts one report a cycle.
 
 The top sends at most one release to a partition at a time, and sends the next one only after ``cmd_done`` of the previous.
 
@@ -248,7 +249,7 @@ Every input is registered in the partition and every output comes from a registe
    * - ``sts_exact``
      - out
      - 1
-     - Current ``exact``
+     - Current ``exact``, low while an exact request is outstanding or its sweep runs, from the second cycle after ``cfg_exact_req``
    * - ``sts_idle``
      - out
      - 1
@@ -256,7 +257,7 @@ Every input is registered in the partition and every output comes from a registe
    * - ``sts_rpt_event``, ``sts_wb_event``
      - out
      - 1, 1
-     - One-cycle pulse per accepted non-sync report, and per accepted writeback
+     - One-cycle pulse per accepted non-sync report, and per accepted writeback, in the cycle after the transfer
    * - ``bist_mode``
      - in
      - 1
@@ -268,11 +269,11 @@ Every input is registered in the partition and every output comes from a registe
    * - ``bist_fail``
      - out
      - 1
-     - Sticky mismatch flag, cleared when ``bist_mode`` rises
+     - Sticky mismatch flag, cleared by a core reset and when ``bist_mode`` rises
 
 The filter and walk clock branches stop when their idle hold runs out. The filter branch runs while a report is offered on ``rpt_`` or still held in the partition, while a bank operation is under way, and for ``cfg_idle_hold`` cycles after the last of these. The walk branch runs from a release command until ``cfg_idle_hold`` cycles after its ``cmd_done``. A sweep, memory BIST and a core reset keep both branches running. A stopped branch loads nothing. At the ports this shows only in that a ``tagr_`` or ``secd_`` answer arriving ``cfg_idle_hold`` or more cycles after ``cmd_done`` (counting the cycle of ``cmd_done`` as 0) is ignored. The slice rules never send such an answer, and the testbench sends one only to see that the branch has stopped. The filter branch leaves no trace at the ports, because every input that reaches it also wakes it.
 
-A partition with ``cfg_enable`` low finishes its outstanding release and every owed transfer, and keeps accepting reports until then. It then holds ``rpt_ready`` low and raises ``sts_idle``, within 40 plus ``cfg_idle_hold`` cycles of the last of these. It ignores ``cfg_exact_req`` while ``sts_idle`` is high. When ``cfg_enable`` rises, ``sts_idle`` falls and ``rpt_ready`` may rise again.
+A partition with ``cfg_enable`` low finishes its outstanding release and every owed transfer, and keeps accepting reports until then. A sync answer still owed counts as an owed transfer. It then holds ``rpt_ready`` low and raises ``sts_idle``, within 40 plus ``cfg_idle_hold`` cycles of the last of these. A release command is served whatever ``cfg_enable`` is. It ignores a ``cfg_exact_req`` pulse when ``sts_idle`` is high in the cycle after it. When ``cfg_enable`` rises, ``sts_idle`` falls and ``rpt_ready`` may rise again.
 
 In memory BIST (``bist_mode`` high) the partition holds ``rpt_ready`` low, and each ``bist_valid`` applies one read or write to address ``bist_addr`` of every memory of the group (writeback macros use ``bist_addr[5:0]``). A read whose data differs from the background in any bit sets ``bist_fail`` within 4 cycles of the operation reaching the partition: counting the cycle in which ``bist_valid`` is high at the port as cycle 0, ``bist_fail`` is high in cycle 4 at the latest, whatever ``cfg_idle_hold`` is. When ``bist_mode`` falls the partition runs its initialization sweep, which zeroes every counter and clears ``exact``.
 
@@ -320,22 +321,22 @@ Releases
 
 The top holds up to four releases from acceptance until their acknowledge has been accepted. ``rel_ready`` is low while it holds four, and in reset. Releases are broadcast one at a time in arrival order to the partitions that are enabled at the moment of broadcast (the mask is latched then). A release is acknowledged on ``relack_`` with its ``rel_id``, in arrival order, once every partition in its mask has pulsed ``cmd_done``. A release broadcast to no partition is acknowledged without waiting. The next release is broadcast in the cycle after the previous one's last ``cmd_done`` reaches the top at the earliest. Releases are not broadcast while memory BIST runs.
 
-A release is acknowledged only after every partition in its mask has met the rule of the section Release walk. For two releases of the same scope, the second one's walk starts after the first one's acknowledge condition is met.
+A release is acknowledged only after every partition in its mask has met the rule of the section Release walk. For two releases of the same scope, the second one's walk starts after the first one's acknowledge condition is met. A release and an exact request reach a partition in either order, unless one has completed (acknowledged, or ``EXACT_STATUS`` showing the bit) before the other is issued.
 
 Power control
 ~~~~~~~~~~~~~
 
-Bit N of ``SLICE_ENABLE`` enables partition N. Clearing it leaves the partition out of later broadcasts at once. Its clock is stopped (by a clock gate at the top) only when the partition reports ``sts_idle``, no release in its mask is outstanding, and BIST is not running. Setting the bit opens the clock first and then raises ``cfg_enable``. A core reset opens every partition clock for the length of the reset.
+Bit N of ``SLICE_ENABLE`` enables partition N. Clearing it leaves the partition out of later broadcasts at once. Its clock is stopped (by a clock gate at the top) only when the partition reports ``sts_idle``, no release in its mask waits for its ``cmd_done``, and BIST is not running. Setting the bit opens the clock first and then raises ``cfg_enable``. A core reset opens every partition clock for the length of the reset.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Writing 1 to ``BIST_CONTROL.start`` while BIST is idle starts a run. The controller waits until no release is held, opens every partition clock, raises ``bist_mode`` on all eight partitions, and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on group 0, 1, 2, 3 and then 4 of every partition in parallel, at one operation a cycle, over 256 addresses for the bank groups and 64 for the writeback group. It then lowers ``bist_mode``, collects each partition's ``bist_fail``, and sets ``BIST_STATUS.done``. A start written while a run is busy is ignored.
+Writing 1 to ``BIST_CONTROL.start`` while BIST is idle starts a run. The controller waits until no release is held, opens every partition clock, raises ``bist_mode`` on all eight partitions, and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0) on group 0, 1, 2, 3 and then 4 of every partition in parallel, at one operation a cycle, over 256 addresses for the bank groups and 64 for the writeback group. It then lowers ``bist_mode``, collects each partition's ``bist_fail``, and sets ``BIST_STATUS.done``. A start written while a run is busy is ignored. Memory BIST clears ``exact``, so an ``EXACT_REQUEST`` written while ``BIST_STATUS.busy`` is 1 has no lasting effect. Software must write it after ``BIST_STATUS.done`` is set.
 
 Register map
 ~~~~~~~~~~~~
 
-Byte addresses, 32-bit registers. Unlisted addresses read 0 and answer SLVERR on reads and writes. Write strobes select the bytes written. A read of a register returns the value from before a write to it if the read's address handshake comes before the cycle in which the write's response is first valid, and the written value otherwise. Write and read channels are served independently, one transfer each at a time.
+Byte addresses, 32-bit registers. Unlisted addresses read 0 and answer SLVERR on reads and writes. Writes to read-only registers have no effect and answer OKAY. Write strobes select the bytes written. A read of a register returns the value from before a write to it if the read's address handshake comes before the cycle in which the write's response is first valid, and the written value otherwise. Write and read channels are served independently, one transfer each at a time.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +370,7 @@ Byte addresses, 32-bit registers. Unlisted addresses read 0 and answer SLVERR on
      - ``EXACT_STATUS``
      - RO
      - 0
-     - [7:0] ``exact`` of partition N
+     - [7:0] ``exact`` of partition N. A read whose address handshake comes after an ``EXACT_REQUEST`` write's response shows 0 for every partition that takes the request, until its sweep sets ``exact``
    * - 0x014
      - ``SLICE_STATUS``
      - RO
@@ -411,7 +412,7 @@ Byte addresses, 32-bit registers. Unlisted addresses read 0 and answer SLVERR on
      - 
      - Any write clears the three counters of partition N
 
-``ID``, ``EXACT_STATUS``, ``SLICE_STATUS``, ``BIST_STATUS``, ``RELEASE_STATUS`` and the counters read core-domain state, which is reset by ``rst_n`` alone. An event in the same cycle as a counter clear is lost. A counter read returns a value at most 8 ``clk`` cycles old.
+``ID``, ``EXACT_STATUS``, ``SLICE_STATUS``, ``BIST_STATUS``, ``RELEASE_STATUS`` and the counters read core-domain state, which is reset by ``rst_n`` alone. An event in the same cycle as a counter clear is lost. A counter read counts every event at least 8 ``clk`` cycles before ``s_axil_rvalid`` rises and none after it.
 
 Testbench slice model and workloads
 -----------------------------------

@@ -45,7 +45,7 @@ Filter
 
 The filter of one partition covers 256 scopes by 512 sets. We use counters rather than single bits so that a sector turning clean can be taken out again. A plain Bloom filter would only fill up between resets. Each key is counted in two counters in two different banks. Two counters a key flag fewer clean sets than one, and because the two banks always differ, both counters of a report are updated in the same cycle.
 
-The row address of each bank is the scope, so a scope has one 64-bit row of sixteen 4-bit counters in each bank, 128 counters for its 512 sets. The hashes are blocked by group. The sixteen sets of a group (``set[8:4]``) map one to one onto the sixteen counters of one row in each of their two banks, so the walker tests a group of 16 sets in one cycle from two rows, and a whole scope in 32 cycles. That is far faster than the one tag request a cycle that follows, so the group test does not limit a walk. The hash formulas and the counter rules are in the interface specification, section Filter.
+The row address of each bank is the scope, so a scope has one 64-bit row of sixteen 4-bit counters in each bank, 128 counters for its 512 sets. The hashes are blocked by group. The sixteen sets of a group (``set[8:4]``) map one to one onto the sixteen counters of one row in each of their two banks, so the walker tests a group of 16 sets in one cycle from two rows, and a whole scope in 32 cycles. That is far faster than the one tag request a cycle that follows, so the group test limits only a walk whose flagged sets lie in the first groups. The hash formulas and the counter rules are in the interface specification, section Filter.
 
 As an example, working the hash formulas through for a scope with dirty sectors in 16 random sets flags about 40 sets on average, so a release sends about 40 tag requests instead of 512. With 64 dirty sets it flags about 240, and beyond about 128 dirty sets the filter saves little.
 
@@ -90,11 +90,11 @@ A miss evicts an empty entry if there is one, else the least recently used entry
 Release walk
 ~~~~~~~~~~~~
 
-A release begins with a sync request to the slice (see Ordering below). When the answer reaches the bank queues, the walker sends one probe to each of the eight queues, behind the operations already queued. The probes return the released scope's eight rows, and the walker keeps only one non-zero bit for each of the 128 counters. It tests one group a cycle, puts the flags of the group into a 16-bit register and sends one tag request a cycle in ascending set order, while the next group is tested. With ``exact`` clear the walker skips the probes and requests every set.
+A release begins with a sync request to the slice (see Ordering below). When the answer reaches the bank queues, the walker sends one probe to each of the eight queues, behind the operations already queued. The probes return the released scope's eight rows, and the walker keeps only one non-zero bit for each of the 128 counters. It tests one group a cycle, puts the flags of the group into a 16-bit register and sends one tag request a cycle in ascending set order, while the next group is tested. With ``exact`` clear the probes still go out, but every set is flagged and requested.
 
 The walker decides between a filtered and a full walk with ``exact`` as it stood when the probes were sent, cleared if a probe's bank applied a decrement at zero ahead of it. Each probe answer carries that bit. Without it, a later report in a short queue could clear ``exact`` before an earlier report in a long queue had been applied, and the choice would depend on queue depths.
 
-Each tag answer is reduced as it arrives to a 64-bit mask of the sectors whose way holds the released scope and whose dirty bit is set, and the mask is stored in the tag entry that holds the set. An entry is taken when its tag request is sent, since answers come in request order without a ready. Sector requests leave one a cycle from the oldest entry, and each reserves one writeback buffer entry. Reservations are kept by count, and an answer with an all-zero mask returns its reservation without a write. Sector data is written to the FIFO in arrival order and leaves on ``wb_`` at one a cycle. ``cmd_done`` follows the last accepted writeback, or the last reduced tag answer when the walk found nothing to write.
+Each tag answer is reduced as it arrives to a 64-bit mask of the sectors whose way holds the released scope and whose dirty bit is set, and the mask is stored in the tag entry that holds the set. An entry is taken when its tag request is sent, since answers come in request order without a ready. Sector requests leave one a cycle from the oldest entry, and each reserves one writeback buffer entry. Reservations are kept by count, and an answer with an all-zero mask returns its reservation without a write. Sector data is written to the FIFO in arrival order and leaves on ``wb_`` at one a cycle. ``cmd_done`` follows the last accepted writeback, or the last reduced tag answer when the walk found nothing to write, and never comes before the end of the group test.
 
 The number of tag entries follows from their lifetime at one dirty sector per flagged set, which is the hardest case. With a slice latency of L cycles, a tag request sent in cycle t is answered in t+L and reduced into its entry in that cycle. The sector request leaves in t+L+1, and the entry can take a new request in t+L+2. One entry therefore serves one set every L+2 cycles, and one tag request a cycle needs L+2 entries. At the largest latency the slice may have (five cycles) that is seven, so eight entries cover it with one to spare. Eight reduced entries hold 8 x (9 + 64) = 584 bits, fewer than four raw answers (4 x (9 + 192) = 804 bits).
 
@@ -109,9 +109,9 @@ A release must see all reports that the slice made before the release, including
 
 When ``exact`` is cleared while an exact request is outstanding, the request is cancelled but its entry stays in the list, marked cancelled, and its answer is consumed without effect. Removing the entry would let that answer start the next release's walk before the reports that the release must see.
 
-The exact sweep waits until the operations ahead of the marker have been applied, then holds ``rpt_ready`` low, clears the row buffers and writes zero to row r of all eight banks in cycle r (256 cycles). It then sets ``exact`` and raises ``rpt_ready``. ``eng_active`` stays high, so a walk in progress keeps its answers. The counters are zeroed because the counts from before the request are not exact. Saturated counters do not come down, and clean reports were not applied while ``exact`` was clear. Software has flushed the slice, so zero is the true count at the sync answer.
+The exact sweep waits until the operations ahead of the marker have been applied, then holds ``rpt_ready`` low, clears the row buffers and writes zero to row r of all eight banks in cycle r (256 cycles). It then sets ``exact`` and raises ``rpt_ready``. ``eng_active`` stays high, so a walk in progress keeps its answers. The counters are zeroed because the counts from before the request are not exact. Saturated counters do not come down, and clean reports were not applied while ``exact`` was clear. Software has flushed the slice, so zero is the true count at the sync answer. ``sts_exact`` is ``exact`` masked while the request is live, from the second cycle after ``cfg_exact_req`` until the sweep sets ``exact`` or a cancel ends the request. ``exact`` itself, which the filter and the walks use, does not change with the request.
 
-This is also why software must not store from the end of its flush until ``EXACT_STATUS`` shows the bit set. For example, a store just after the flush makes a dirty report that is accepted ahead of the sync answer. The sweep then zeroes its counters, ``exact`` is set, and a later release does not flag that set. The rule for software is in the interface specification, section Sync answers and ordering.
+This is also why software must not store from the end of its flush until ``EXACT_STATUS``, read after the ``EXACT_REQUEST`` write's response, shows the bit set. For example, a store just after the flush makes a dirty report that is accepted ahead of the sync answer. The sweep then zeroes its counters, ``exact`` is set, and a later release does not flag that set. The rule for software is in the interface specification, section Sync answers and ordering.
 
 The initialization sweep after a core reset or memory BIST is the same sweep with ``eng_active`` low. It clears ``exact`` and empties the list of sync requests, and the slice drops any sync answer it still owes, so no answer from before the reset can set ``exact``.
 
@@ -154,7 +154,7 @@ The front end keeps the held releases in a four-entry queue. At broadcast it lat
 
 The BIST controller sends one March operation a cycle through the broadcast pipeline, and each partition compares read data locally. March C- takes 10 operations for each address, so a bank group takes 2,560 cycles and the writeback group 640. The four bank groups and the writeback group together take 10,880 cycles, about 13.6 us. Testing one group at a time keeps BIST power near the full-load point (see Power).
 
-Register writes that act on the core (``EXACT_REQUEST``, ``COUNTER_CLEAR_N``, ``BIST_CONTROL``) last one ``clk_reg`` cycle, which is two core cycles. The core takes them only in the core cycle that ends with a ``clk_reg`` edge, so each write gives one pulse.
+Register writes that act on the core (``EXACT_REQUEST``, ``COUNTER_CLEAR_N``, ``BIST_CONTROL``) last one ``clk_reg`` cycle, which is two core cycles. The core takes them only in the core cycle that ends with a ``clk_reg`` edge, so each write gives one pulse. The core side of the register file shows each bit of an ``EXACT_REQUEST`` clear in ``EXACT_STATUS`` for six core cycles, the round trip from the request to the partition's own ``sts_exact`` going low, so a read after the write's response never shows a bit from before the request.
 
 Each north net is registered in the north strip and again at the middle of its half row, where one stage serves the four partitions of that half, and the partition registers it once more. The path from the top's logic to a partition's logic is therefore three cycles long for each partition, and the same holds on the way back. Buffers are placed about every 120 um along these nets.
 
@@ -193,6 +193,8 @@ Clocks and modes
 ``clk_reg`` comes from a divide-by-two flop on ``clk_core`` at the top, so the two clocks are synchronous and a ``clk_reg`` edge always coincides with a ``clk_core`` edge. The next edge of the other clock is therefore at most one core period away, and each path between the two domains is timed in one core period, without synchronizers or multicycle paths. The ``clk_reg`` tree starts at the multiplexer output and is balanced against the core tree, so a crossing sees only the skew between two balanced trees.
 
 In shift the multiplexer passes the port clock to the register domain. The divider flop is kept off the scan chains and is held at 0 while ``scan_en`` is high. When ``scan_en`` falls, the multiplexer switches between two low inputs, and the first capture edge of ``clk_core`` gives the first ``clk_reg`` edge. If the divider could shift in a 1, the switch would hand the register domain an untimed edge while ``scan_en`` is still settling. The clock edge check (shift to capture) counts those edges in simulation.
+
+The divider has no reset, so ``clk_reg`` keeps running through both resets and the register reset synchronizer sees its edges. Its phase after power-up is arbitrary, and ``reg_phase`` tells it. A reset that set the divider would shift ``clk_reg`` by a core cycle whenever it landed on the other phase, which the testbench rejects (``reg_phase`` must change at every core edge).
 
 ``reg_phase`` comes from an ordinary core flop that holds the inverse of the divider, so the port is driven by a register on ``clk`` rather than by the clock net.
 
@@ -238,7 +240,7 @@ The synchronized core reset reaches the partitions through the three register st
 
 That is eight cycles. Holding the port this long also keeps the front end in reset until any ``cmd_done`` or event that a partition sent before its reset has reached the top. The minimum of ``rst_reg_n`` is four ``clk_reg`` cycles, made up of one for the port edge, two for the synchronizer and one edge with reset active. The slice's answers owed at a core reset are covered by ``eng_active``. It stays low for the 256-cycle initialization sweep, far longer than the slice's answer latency of at most five cycles.
 
-A reset of one domain alone leaves the other running. A core reset alone keeps the register values, and the AXI4-Lite ready outputs and ``rel_ready`` stay low until the last partition has left reset. A register reset alone returns the registers to their reset values, which the core sees at once, so all partitions are enabled again. The rules are in the interface specification, section Clocks and resets. The four-state reset simulation checks that no control output is unknown after either reset.
+A reset of one domain alone leaves the other running. A core reset alone keeps the register values, and the AXI4-Lite ready outputs and ``rel_ready`` stay low until the last partition has left reset. A register reset alone returns the registers to their reset values, which the core sees at once, so all partitions are enabled again. The rules are in the interface specification, section Clocks and resets. The four-state reset simulation starts from unknown flops, raises ``scan_en`` for one ``clk`` edge, which sets the divider to 0, then holds both resets low together for 8 ``clk`` cycles, and checks that no control output is unknown after the resets. Without that edge the divider stays unknown, and with it ``clk_reg``, the register domain and, through the partition enables and requests, every control output. The check is therefore weaker than the specification's, which asks for no unknown control output after the resets alone, and this is listed as a miss (``rel_top_reset_unknowns`` in ``signoff/pending``).
 
 Scan
 ----
@@ -357,7 +359,7 @@ The partition's slice-edge inputs keep 525 ps outside for setup: the top's 440 p
 
 An earlier trial shortened the trunk with wider wires (segments of 220 um, M6 at 0.160 um), which brought the partitions' pins from 526 to 419 ps at SS on a global route. The placement estimate that balances the top's register groups cannot see the wide wire, so the groups came out up to 94 ps apart at FF, and a spacing rule on the wide wire stopped global routing. The SLVT trunk keeps the trunk's wires as they were, so its balance stays on the wires that the router builds.
 
-The top routes signals on M1 to M7. Over the partitions only M7 is free, so the long horizontal nets run in the north strip. The grid is an M7, M8 and M9 mesh. The M7 straps land on the partitions' M6 straps, and the M8 and M9 straps lie under the bumps. Over the partitions M7 is 1.088 um wide every 2.7 um, because each partition's current enters there and spreads on M7 first. Over the strip it is 0.544 um every 5.4 um, since dense straps there bring via stacks down to the rails that block the top's own logic. VDD and VSS bumps alternate on a 50 um pitch, about 100 bump sites over the die, half for each net. The bump pattern sets the M8 and M9 strap positions so that each bump lands on a strap of its net.
+The top routes signals on M1 to M7. Over the partitions only M7 is free, so the long horizontal nets run in the north strip. The grid is an M7, M8 and M9 mesh. The M7 straps land on the partitions' M6 straps, and the M8 and M9 straps lie under the bumps. Over the partitions M7 is 0.544 um wide every 1.35 um, because each partition's current enters there and spreads on M7 first. Over the strip it is 0.544 um every 5.4 um, since dense straps there bring via stacks down to the rails that block the top's own logic. VDD and VSS bumps alternate on a 50 um pitch, about 100 bump sites over the die, half for each net. The bump pattern sets the M8 and M9 strap positions so that each bump lands on a strap of its net.
 
 Budgets
 -------

@@ -5,6 +5,23 @@ Sabahel-REL is released as one hard block, ``rel_top``, with the eight ``rel_sli
 
 The hand-off folder is built, not committed. ``make signoff`` or ``make handoff`` writes it into ``build/handoff/`` with a manifest that names each file, its generator and its run, and the Sabahel-REL integration notes describe how to use it.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 fixes two defects of the exact status, one at each level, and needs a new layout of both. Its release run built both levels from synthesis with release 1.2's flow.
+
+Changes
+~~~~~~~
+
+* The partition's ``sts_exact`` reads 0 from the second cycle after a ``cfg_exact_req`` that the partition takes until the sweep that answers it sets ``exact``, or until the request is cancelled (interface specification, section Partition north ports). Before, it stayed set from the request to the sweep, so a store that software made once it read the bit set could be reported ahead of the sync answer and never written back. ``exact`` itself, the walks and the cancels are unchanged. ``sts_exact`` comes from a register of its own.
+* At the top, a read of ``EXACT_STATUS`` whose address handshake comes after an ``EXACT_REQUEST`` write's response shows 0 for every partition that takes the request, until its sweep sets ``exact``. The core side of the register file hides each requested bit over the round trip to the partition and back.
+* The partition bench and the top's tests are the specification's new locked copies. They check both changes, and the partition bench's end-to-end release check runs again. On release 1.2's RTL, the partition runs ``test=exact,seed=5``, ``test=saturation``, ``test=disable,seed=13`` and ``test=random,seed=19`` and the top run ``test=exact`` fail; on this release every run of both benches passes.
+* The four-state reset check still needs one ``clk`` edge with ``scan_en`` high before the resets, which sets the register clock divider. This is now listed as a miss (``rel_top_reset_unknowns``), and the integration notes say how a four-state simulation sets the divider. A divider set at each edge of the synchronized core reset was tried and rejected by the testbench, because it shifts ``clk_reg`` by a core cycle.
+* The interface specification gains the rules that a reader of the ports had to guess (``cmd_done`` after the group test, readies after ``rst_n``, cancelled and merged exact requests, BIST and ``exact``, register map notes), and the plan gives the top's M7 straps as built.
+* The spare cell groups of the next planned release are in the flow but off. ``SPARES=1`` turns them on.
+
+The partition's outline follows its synthesized area (plan, section Partition floorplan). The exact status logic and a different synthesis result added 139 cells, so the partition's core grew from 21,364.7 to 21,409.5 um2, and the top's die became 1,721.1 x 128.5 um, with its bump points moved with the grid.
+
 Release 1.2
 -----------
 

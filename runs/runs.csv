@@ -67,3 +67,5 @@ rel_slice_spares_1,2026-12-28,51e96a0,partition,6_4_eco,31.9,0,-3.3,0,1,,,"relea
 rel_slice_spares_2,2026-12-28,0c69f6b,partition,6_3_detail_route,21.3,0,14.1,0,1,,,"22 spare groups (748 spares, 94.3 um2), the lower halves of the pairs' channels kept out: detailed route left 1 M3 spacing marker (VSS and net3293 at 140.5 45.3 in the crossbar band); slack of the global route's repair; runs/spares_1_3.rst"
 rel_top_spares_trial_1,2026-12-28,6573c12,top,6_final,0.0,0,19.1,0,366,2145.8,86.5,"trial on release 1.2's partition views and GDS, 55 spare groups, far spare flops on chains from group to group: sign-off 26 checks passed (constrained, clocks, lvs, equiv and gatesim among them), levels and record failed as the trial holds no partition run, DRC open on 366 M4.W.3 markers; clock skew 1.44 ns from the chains' flops; runs/spares_1_3.rst"
 rel_top_spares_trial_2,2026-12-28,2335096,top,6_final,0.0,0,17.0,0,0,,,"trial on release 1.2's partition views and GDS, 56 spare groups, far spare flops on spines of clock buffers: 0 router markers after detailed route and ECO; latest spare flop 1176.4 ps at SS against a mean of 606.1 (1772.1 on the chains of trial 1); sign-off not run; runs/spares_1_3.rst"
+rel_slice_release_1_2_1,2026-12-28,59d2c14,partition,6_final,30.5,0,14.3,0,0,4683.4,54.2,"release run: SIGNOFF PASS; skew 90.5 ps at SS; runs/release_1_2_1_run.rst"
+rel_top_release_1_2_1,2026-12-29,a0d39c5,top,6_final,0.0,0,13.5,0,357,2145.5,,"release run, second invocation after the grid points: SIGNOFF FAIL on die_area_um2 (221,190 against 221,000), open on M4.W.3; own checks and hand-off passed; runs/release_1_2_1_run.rst"

@@ -42,10 +42,22 @@ set total_area [expr {$cell_area + $scan_area + $hold_area + $macro_area}]
 puts [format "area: cells %.1f, scan %.1f, hold buffers %.1f, macros %.1f um2; %d flops, %d macro inputs" \
   $cell_area $scan_area $hold_area $macro_area $flop_count $macro_input_count]
 
-# Core of the target utilization, rows and tracks on its grid
-set core_area [expr {$total_area / $target_utilization}]
-set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] [expr {2 * $row_height}]]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+# Core of the target utilization, or the fixed outline of the settings, rows and tracks on its grid
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set utilization [expr {$total_area / ($core_width * $core_height)}]
+  lassign $utilization_range low high
+  puts [format "core: fixed outline, synthesized area at %.1f%% of it" [expr {100 * $utilization}]]
+  if {$utilization < $low || $utilization > $high} {
+    puts [format "core: %.1f%% lies outside the range %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+      [expr {100 * $low}] [expr {100 * $high}]]
+    exit 1
+  }
+} else {
+  set core_area [expr {$total_area / $target_utilization}]
+  set core_height [snap_up [expr {sqrt($core_area * $aspect_ratio)}] [expr {2 * $row_height}]]
+  set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \

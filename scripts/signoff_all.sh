@@ -81,10 +81,10 @@ step_beside own_checks_layout top_gds -- make own-checks-layout
 join_steps
 
 # Own checks that read both levels' sign-off runs
-step own_checks_signoff top_signoff -- make own-checks-signoff
-
-# Hand-off folder for chip integration, and the own checks that read its views
-step handoff top_gds -- make handoff
+# beside the hand-off folder for chip integration; then the own checks that read its views
+step_beside own_checks_signoff top_signoff -- make own-checks-signoff
+step_beside handoff top_gds -- make handoff
+join_steps
 step own_checks_handoff handoff -- make own-checks-handoff
 
 # Every stage's outputs against release 1.1's release run; a stage that parts fails nothing here

@@ -135,321 +135,321 @@ mode = "func"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 sources.VDD = [
-  ["M9", 6.560, 8.907],
-  ["M9", 6.560, 14.240],
-  ["M9", 6.560, 19.573],
-  ["M9", 106.560, 8.907],
-  ["M9", 106.560, 14.240],
-  ["M9", 106.560, 19.573],
-  ["M9", 206.560, 8.907],
-  ["M9", 206.560, 14.240],
-  ["M9", 206.560, 19.573],
-  ["M9", 306.560, 8.907],
-  ["M9", 306.560, 14.240],
-  ["M9", 306.560, 19.573],
-  ["M9", 406.560, 8.907],
-  ["M9", 406.560, 14.240],
-  ["M9", 406.560, 19.573],
-  ["M9", 506.560, 8.907],
-  ["M9", 506.560, 14.240],
-  ["M9", 506.560, 19.573],
-  ["M9", 606.560, 8.907],
-  ["M9", 606.560, 14.240],
-  ["M9", 606.560, 19.573],
-  ["M9", 706.560, 8.907],
-  ["M9", 706.560, 14.240],
-  ["M9", 706.560, 19.573],
-  ["M9", 806.560, 8.907],
-  ["M9", 806.560, 14.240],
-  ["M9", 806.560, 19.573],
-  ["M9", 906.560, 8.907],
-  ["M9", 906.560, 14.240],
-  ["M9", 906.560, 19.573],
-  ["M9", 1006.560, 8.907],
-  ["M9", 1006.560, 14.240],
-  ["M9", 1006.560, 19.573],
-  ["M9", 1106.560, 8.907],
-  ["M9", 1106.560, 14.240],
-  ["M9", 1106.560, 19.573],
-  ["M9", 1206.560, 8.907],
-  ["M9", 1206.560, 14.240],
-  ["M9", 1206.560, 19.573],
-  ["M9", 1306.560, 8.907],
-  ["M9", 1306.560, 14.240],
-  ["M9", 1306.560, 19.573],
-  ["M9", 1406.560, 8.907],
-  ["M9", 1406.560, 14.240],
-  ["M9", 1406.560, 19.573],
-  ["M9", 1506.560, 8.907],
-  ["M9", 1506.560, 14.240],
-  ["M9", 1506.560, 19.573],
-  ["M9", 1606.560, 8.907],
-  ["M9", 1606.560, 14.240],
-  ["M9", 1606.560, 19.573],
-  ["M9", 1706.560, 8.907],
-  ["M9", 1706.560, 14.240],
-  ["M9", 1706.560, 19.573],
-  ["M9", 56.560, 58.907],
-  ["M9", 56.560, 64.240],
-  ["M9", 56.560, 69.573],
-  ["M9", 156.560, 58.907],
-  ["M9", 156.560, 64.240],
-  ["M9", 156.560, 69.573],
-  ["M9", 256.560, 58.907],
-  ["M9", 256.560, 64.240],
-  ["M9", 256.560, 69.573],
-  ["M9", 356.560, 58.907],
-  ["M9", 356.560, 64.240],
-  ["M9", 356.560, 69.573],
-  ["M9", 456.560, 58.907],
-  ["M9", 456.560, 64.240],
-  ["M9", 456.560, 69.573],
-  ["M9", 556.560, 58.907],
-  ["M9", 556.560, 64.240],
-  ["M9", 556.560, 69.573],
-  ["M9", 656.560, 58.907],
-  ["M9", 656.560, 64.240],
-  ["M9", 656.560, 69.573],
-  ["M9", 756.560, 58.907],
-  ["M9", 756.560, 64.240],
-  ["M9", 756.560, 69.573],
-  ["M9", 856.560, 58.907],
-  ["M9", 856.560, 64.240],
-  ["M9", 856.560, 69.573],
-  ["M9", 956.560, 58.907],
-  ["M9", 956.560, 64.240],
-  ["M9", 956.560, 69.573],
-  ["M9", 1056.560, 58.907],
-  ["M9", 1056.560, 64.240],
-  ["M9", 1056.560, 69.573],
-  ["M9", 1156.560, 58.907],
-  ["M9", 1156.560, 64.240],
-  ["M9", 1156.560, 69.573],
-  ["M9", 1256.560, 58.907],
-  ["M9", 1256.560, 64.240],
-  ["M9", 1256.560, 69.573],
-  ["M9", 1356.560, 58.907],
-  ["M9", 1356.560, 64.240],
-  ["M9", 1356.560, 69.573],
-  ["M9", 1456.560, 58.907],
-  ["M9", 1456.560, 64.240],
-  ["M9", 1456.560, 69.573],
-  ["M9", 1556.560, 58.907],
-  ["M9", 1556.560, 64.240],
-  ["M9", 1556.560, 69.573],
-  ["M9", 1656.560, 58.907],
-  ["M9", 1656.560, 64.240],
-  ["M9", 1656.560, 69.573],
-  ["M9", 6.560, 108.907],
-  ["M9", 6.560, 114.240],
-  ["M9", 6.560, 119.573],
-  ["M9", 106.560, 108.907],
-  ["M9", 106.560, 114.240],
-  ["M9", 106.560, 119.573],
-  ["M9", 206.560, 108.907],
-  ["M9", 206.560, 114.240],
-  ["M9", 206.560, 119.573],
-  ["M9", 306.560, 108.907],
-  ["M9", 306.560, 114.240],
-  ["M9", 306.560, 119.573],
-  ["M9", 406.560, 108.907],
-  ["M9", 406.560, 114.240],
-  ["M9", 406.560, 119.573],
-  ["M9", 506.560, 108.907],
-  ["M9", 506.560, 114.240],
-  ["M9", 506.560, 119.573],
-  ["M9", 606.560, 108.907],
-  ["M9", 606.560, 114.240],
-  ["M9", 606.560, 119.573],
-  ["M9", 706.560, 108.907],
-  ["M9", 706.560, 114.240],
-  ["M9", 706.560, 119.573],
-  ["M9", 806.560, 108.907],
-  ["M9", 806.560, 114.240],
-  ["M9", 806.560, 119.573],
-  ["M9", 906.560, 108.907],
-  ["M9", 906.560, 114.240],
-  ["M9", 906.560, 119.573],
-  ["M9", 1006.560, 108.907],
-  ["M9", 1006.560, 114.240],
-  ["M9", 1006.560, 119.573],
-  ["M9", 1106.560, 108.907],
-  ["M9", 1106.560, 114.240],
-  ["M9", 1106.560, 119.573],
-  ["M9", 1206.560, 108.907],
-  ["M9", 1206.560, 114.240],
-  ["M9", 1206.560, 119.573],
-  ["M9", 1306.560, 108.907],
-  ["M9", 1306.560, 114.240],
-  ["M9", 1306.560, 119.573],
-  ["M9", 1406.560, 108.907],
-  ["M9", 1406.560, 114.240],
-  ["M9", 1406.560, 119.573],
-  ["M9", 1506.560, 108.907],
-  ["M9", 1506.560, 114.240],
-  ["M9", 1506.560, 119.573],
-  ["M9", 1606.560, 108.907],
-  ["M9", 1606.560, 114.240],
-  ["M9", 1606.560, 119.573],
-  ["M9", 1706.560, 108.907],
-  ["M9", 1706.560, 114.240],
-  ["M9", 1706.560, 119.573]
+  ["M9", 4.800, 8.907],
+  ["M9", 4.800, 14.240],
+  ["M9", 4.800, 19.573],
+  ["M9", 104.800, 8.907],
+  ["M9", 104.800, 14.240],
+  ["M9", 104.800, 19.573],
+  ["M9", 204.800, 8.907],
+  ["M9", 204.800, 14.240],
+  ["M9", 204.800, 19.573],
+  ["M9", 304.800, 8.907],
+  ["M9", 304.800, 14.240],
+  ["M9", 304.800, 19.573],
+  ["M9", 404.800, 8.907],
+  ["M9", 404.800, 14.240],
+  ["M9", 404.800, 19.573],
+  ["M9", 504.800, 8.907],
+  ["M9", 504.800, 14.240],
+  ["M9", 504.800, 19.573],
+  ["M9", 604.800, 8.907],
+  ["M9", 604.800, 14.240],
+  ["M9", 604.800, 19.573],
+  ["M9", 704.800, 8.907],
+  ["M9", 704.800, 14.240],
+  ["M9", 704.800, 19.573],
+  ["M9", 804.800, 8.907],
+  ["M9", 804.800, 14.240],
+  ["M9", 804.800, 19.573],
+  ["M9", 904.800, 8.907],
+  ["M9", 904.800, 14.240],
+  ["M9", 904.800, 19.573],
+  ["M9", 1004.800, 8.907],
+  ["M9", 1004.800, 14.240],
+  ["M9", 1004.800, 19.573],
+  ["M9", 1104.800, 8.907],
+  ["M9", 1104.800, 14.240],
+  ["M9", 1104.800, 19.573],
+  ["M9", 1204.800, 8.907],
+  ["M9", 1204.800, 14.240],
+  ["M9", 1204.800, 19.573],
+  ["M9", 1304.800, 8.907],
+  ["M9", 1304.800, 14.240],
+  ["M9", 1304.800, 19.573],
+  ["M9", 1404.800, 8.907],
+  ["M9", 1404.800, 14.240],
+  ["M9", 1404.800, 19.573],
+  ["M9", 1504.800, 8.907],
+  ["M9", 1504.800, 14.240],
+  ["M9", 1504.800, 19.573],
+  ["M9", 1604.800, 8.907],
+  ["M9", 1604.800, 14.240],
+  ["M9", 1604.800, 19.573],
+  ["M9", 1704.800, 8.907],
+  ["M9", 1704.800, 14.240],
+  ["M9", 1704.800, 19.573],
+  ["M9", 54.800, 58.907],
+  ["M9", 54.800, 64.240],
+  ["M9", 54.800, 69.573],
+  ["M9", 154.800, 58.907],
+  ["M9", 154.800, 64.240],
+  ["M9", 154.800, 69.573],
+  ["M9", 254.800, 58.907],
+  ["M9", 254.800, 64.240],
+  ["M9", 254.800, 69.573],
+  ["M9", 354.800, 58.907],
+  ["M9", 354.800, 64.240],
+  ["M9", 354.800, 69.573],
+  ["M9", 454.800, 58.907],
+  ["M9", 454.800, 64.240],
+  ["M9", 454.800, 69.573],
+  ["M9", 554.800, 58.907],
+  ["M9", 554.800, 64.240],
+  ["M9", 554.800, 69.573],
+  ["M9", 654.800, 58.907],
+  ["M9", 654.800, 64.240],
+  ["M9", 654.800, 69.573],
+  ["M9", 754.800, 58.907],
+  ["M9", 754.800, 64.240],
+  ["M9", 754.800, 69.573],
+  ["M9", 854.800, 58.907],
+  ["M9", 854.800, 64.240],
+  ["M9", 854.800, 69.573],
+  ["M9", 954.800, 58.907],
+  ["M9", 954.800, 64.240],
+  ["M9", 954.800, 69.573],
+  ["M9", 1054.800, 58.907],
+  ["M9", 1054.800, 64.240],
+  ["M9", 1054.800, 69.573],
+  ["M9", 1154.800, 58.907],
+  ["M9", 1154.800, 64.240],
+  ["M9", 1154.800, 69.573],
+  ["M9", 1254.800, 58.907],
+  ["M9", 1254.800, 64.240],
+  ["M9", 1254.800, 69.573],
+  ["M9", 1354.800, 58.907],
+  ["M9", 1354.800, 64.240],
+  ["M9", 1354.800, 69.573],
+  ["M9", 1454.800, 58.907],
+  ["M9", 1454.800, 64.240],
+  ["M9", 1454.800, 69.573],
+  ["M9", 1554.800, 58.907],
+  ["M9", 1554.800, 64.240],
+  ["M9", 1554.800, 69.573],
+  ["M9", 1654.800, 58.907],
+  ["M9", 1654.800, 64.240],
+  ["M9", 1654.800, 69.573],
+  ["M9", 4.800, 108.907],
+  ["M9", 4.800, 114.240],
+  ["M9", 4.800, 119.573],
+  ["M9", 104.800, 108.907],
+  ["M9", 104.800, 114.240],
+  ["M9", 104.800, 119.573],
+  ["M9", 204.800, 108.907],
+  ["M9", 204.800, 114.240],
+  ["M9", 204.800, 119.573],
+  ["M9", 304.800, 108.907],
+  ["M9", 304.800, 114.240],
+  ["M9", 304.800, 119.573],
+  ["M9", 404.800, 108.907],
+  ["M9", 404.800, 114.240],
+  ["M9", 404.800, 119.573],
+  ["M9", 504.800, 108.907],
+  ["M9", 504.800, 114.240],
+  ["M9", 504.800, 119.573],
+  ["M9", 604.800, 108.907],
+  ["M9", 604.800, 114.240],
+  ["M9", 604.800, 119.573],
+  ["M9", 704.800, 108.907],
+  ["M9", 704.800, 114.240],
+  ["M9", 704.800, 119.573],
+  ["M9", 804.800, 108.907],
+  ["M9", 804.800, 114.240],
+  ["M9", 804.800, 119.573],
+  ["M9", 904.800, 108.907],
+  ["M9", 904.800, 114.240],
+  ["M9", 904.800, 119.573],
+  ["M9", 1004.800, 108.907],
+  ["M9", 1004.800, 114.240],
+  ["M9", 1004.800, 119.573],
+  ["M9", 1104.800, 108.907],
+  ["M9", 1104.800, 114.240],
+  ["M9", 1104.800, 119.573],
+  ["M9", 1204.800, 108.907],
+  ["M9", 1204.800, 114.240],
+  ["M9", 1204.800, 119.573],
+  ["M9", 1304.800, 108.907],
+  ["M9", 1304.800, 114.240],
+  ["M9", 1304.800, 119.573],
+  ["M9", 1404.800, 108.907],
+  ["M9", 1404.800, 114.240],
+  ["M9", 1404.800, 119.573],
+  ["M9", 1504.800, 108.907],
+  ["M9", 1504.800, 114.240],
+  ["M9", 1504.800, 119.573],
+  ["M9", 1604.800, 108.907],
+  ["M9", 1604.800, 114.240],
+  ["M9", 1604.800, 119.573],
+  ["M9", 1704.800, 108.907],
+  ["M9", 1704.800, 114.240],
+  ["M9", 1704.800, 119.573]
 ]
 sources.VSS = [
-  ["M9", 64.560, 8.907],
-  ["M9", 64.560, 14.240],
-  ["M9", 64.560, 19.573],
-  ["M9", 164.560, 8.907],
-  ["M9", 164.560, 14.240],
-  ["M9", 164.560, 19.573],
-  ["M9", 264.560, 8.907],
-  ["M9", 264.560, 14.240],
-  ["M9", 264.560, 19.573],
-  ["M9", 364.560, 8.907],
-  ["M9", 364.560, 14.240],
-  ["M9", 364.560, 19.573],
-  ["M9", 464.560, 8.907],
-  ["M9", 464.560, 14.240],
-  ["M9", 464.560, 19.573],
-  ["M9", 564.560, 8.907],
-  ["M9", 564.560, 14.240],
-  ["M9", 564.560, 19.573],
-  ["M9", 664.560, 8.907],
-  ["M9", 664.560, 14.240],
-  ["M9", 664.560, 19.573],
-  ["M9", 764.560, 8.907],
-  ["M9", 764.560, 14.240],
-  ["M9", 764.560, 19.573],
-  ["M9", 864.560, 8.907],
-  ["M9", 864.560, 14.240],
-  ["M9", 864.560, 19.573],
-  ["M9", 964.560, 8.907],
-  ["M9", 964.560, 14.240],
-  ["M9", 964.560, 19.573],
-  ["M9", 1064.560, 8.907],
-  ["M9", 1064.560, 14.240],
-  ["M9", 1064.560, 19.573],
-  ["M9", 1164.560, 8.907],
-  ["M9", 1164.560, 14.240],
-  ["M9", 1164.560, 19.573],
-  ["M9", 1264.560, 8.907],
-  ["M9", 1264.560, 14.240],
-  ["M9", 1264.560, 19.573],
-  ["M9", 1364.560, 8.907],
-  ["M9", 1364.560, 14.240],
-  ["M9", 1364.560, 19.573],
-  ["M9", 1464.560, 8.907],
-  ["M9", 1464.560, 14.240],
-  ["M9", 1464.560, 19.573],
-  ["M9", 1564.560, 8.907],
-  ["M9", 1564.560, 14.240],
-  ["M9", 1564.560, 19.573],
-  ["M9", 1664.560, 8.907],
-  ["M9", 1664.560, 14.240],
-  ["M9", 1664.560, 19.573],
-  ["M9", 14.560, 58.907],
-  ["M9", 14.560, 64.240],
-  ["M9", 14.560, 69.573],
-  ["M9", 114.560, 58.907],
-  ["M9", 114.560, 64.240],
-  ["M9", 114.560, 69.573],
-  ["M9", 214.560, 58.907],
-  ["M9", 214.560, 64.240],
-  ["M9", 214.560, 69.573],
-  ["M9", 314.560, 58.907],
-  ["M9", 314.560, 64.240],
-  ["M9", 314.560, 69.573],
-  ["M9", 414.560, 58.907],
-  ["M9", 414.560, 64.240],
-  ["M9", 414.560, 69.573],
-  ["M9", 514.560, 58.907],
-  ["M9", 514.560, 64.240],
-  ["M9", 514.560, 69.573],
-  ["M9", 614.560, 58.907],
-  ["M9", 614.560, 64.240],
-  ["M9", 614.560, 69.573],
-  ["M9", 714.560, 58.907],
-  ["M9", 714.560, 64.240],
-  ["M9", 714.560, 69.573],
-  ["M9", 814.560, 58.907],
-  ["M9", 814.560, 64.240],
-  ["M9", 814.560, 69.573],
-  ["M9", 914.560, 58.907],
-  ["M9", 914.560, 64.240],
-  ["M9", 914.560, 69.573],
-  ["M9", 1014.560, 58.907],
-  ["M9", 1014.560, 64.240],
-  ["M9", 1014.560, 69.573],
-  ["M9", 1114.560, 58.907],
-  ["M9", 1114.560, 64.240],
-  ["M9", 1114.560, 69.573],
-  ["M9", 1214.560, 58.907],
-  ["M9", 1214.560, 64.240],
-  ["M9", 1214.560, 69.573],
-  ["M9", 1314.560, 58.907],
-  ["M9", 1314.560, 64.240],
-  ["M9", 1314.560, 69.573],
-  ["M9", 1414.560, 58.907],
-  ["M9", 1414.560, 64.240],
-  ["M9", 1414.560, 69.573],
-  ["M9", 1514.560, 58.907],
-  ["M9", 1514.560, 64.240],
-  ["M9", 1514.560, 69.573],
-  ["M9", 1614.560, 58.907],
-  ["M9", 1614.560, 64.240],
-  ["M9", 1614.560, 69.573],
-  ["M9", 1714.560, 58.907],
-  ["M9", 1714.560, 64.240],
-  ["M9", 1714.560, 69.573],
-  ["M9", 64.560, 108.907],
-  ["M9", 64.560, 114.240],
-  ["M9", 64.560, 119.573],
-  ["M9", 164.560, 108.907],
-  ["M9", 164.560, 114.240],
-  ["M9", 164.560, 119.573],
-  ["M9", 264.560, 108.907],
-  ["M9", 264.560, 114.240],
-  ["M9", 264.560, 119.573],
-  ["M9", 364.560, 108.907],
-  ["M9", 364.560, 114.240],
-  ["M9", 364.560, 119.573],
-  ["M9", 464.560, 108.907],
-  ["M9", 464.560, 114.240],
-  ["M9", 464.560, 119.573],
-  ["M9", 564.560, 108.907],
-  ["M9", 564.560, 114.240],
-  ["M9", 564.560, 119.573],
-  ["M9", 664.560, 108.907],
-  ["M9", 664.560, 114.240],
-  ["M9", 664.560, 119.573],
-  ["M9", 764.560, 108.907],
-  ["M9", 764.560, 114.240],
-  ["M9", 764.560, 119.573],
-  ["M9", 864.560, 108.907],
-  ["M9", 864.560, 114.240],
-  ["M9", 864.560, 119.573],
-  ["M9", 964.560, 108.907],
-  ["M9", 964.560, 114.240],
-  ["M9", 964.560, 119.573],
-  ["M9", 1064.560, 108.907],
-  ["M9", 1064.560, 114.240],
-  ["M9", 1064.560, 119.573],
-  ["M9", 1164.560, 108.907],
-  ["M9", 1164.560, 114.240],
-  ["M9", 1164.560, 119.573],
-  ["M9", 1264.560, 108.907],
-  ["M9", 1264.560, 114.240],
-  ["M9", 1264.560, 119.573],
-  ["M9", 1364.560, 108.907],
-  ["M9", 1364.560, 114.240],
-  ["M9", 1364.560, 119.573],
-  ["M9", 1464.560, 108.907],
-  ["M9", 1464.560, 114.240],
-  ["M9", 1464.560, 119.573],
-  ["M9", 1564.560, 108.907],
-  ["M9", 1564.560, 114.240],
-  ["M9", 1564.560, 119.573],
-  ["M9", 1664.560, 108.907],
-  ["M9", 1664.560, 114.240],
-  ["M9", 1664.560, 119.573]
+  ["M9", 62.800, 8.907],
+  ["M9", 62.800, 14.240],
+  ["M9", 62.800, 19.573],
+  ["M9", 162.800, 8.907],
+  ["M9", 162.800, 14.240],
+  ["M9", 162.800, 19.573],
+  ["M9", 262.800, 8.907],
+  ["M9", 262.800, 14.240],
+  ["M9", 262.800, 19.573],
+  ["M9", 362.800, 8.907],
+  ["M9", 362.800, 14.240],
+  ["M9", 362.800, 19.573],
+  ["M9", 462.800, 8.907],
+  ["M9", 462.800, 14.240],
+  ["M9", 462.800, 19.573],
+  ["M9", 562.800, 8.907],
+  ["M9", 562.800, 14.240],
+  ["M9", 562.800, 19.573],
+  ["M9", 662.800, 8.907],
+  ["M9", 662.800, 14.240],
+  ["M9", 662.800, 19.573],
+  ["M9", 762.800, 8.907],
+  ["M9", 762.800, 14.240],
+  ["M9", 762.800, 19.573],
+  ["M9", 862.800, 8.907],
+  ["M9", 862.800, 14.240],
+  ["M9", 862.800, 19.573],
+  ["M9", 962.800, 8.907],
+  ["M9", 962.800, 14.240],
+  ["M9", 962.800, 19.573],
+  ["M9", 1062.800, 8.907],
+  ["M9", 1062.800, 14.240],
+  ["M9", 1062.800, 19.573],
+  ["M9", 1162.800, 8.907],
+  ["M9", 1162.800, 14.240],
+  ["M9", 1162.800, 19.573],
+  ["M9", 1262.800, 8.907],
+  ["M9", 1262.800, 14.240],
+  ["M9", 1262.800, 19.573],
+  ["M9", 1362.800, 8.907],
+  ["M9", 1362.800, 14.240],
+  ["M9", 1362.800, 19.573],
+  ["M9", 1462.800, 8.907],
+  ["M9", 1462.800, 14.240],
+  ["M9", 1462.800, 19.573],
+  ["M9", 1562.800, 8.907],
+  ["M9", 1562.800, 14.240],
+  ["M9", 1562.800, 19.573],
+  ["M9", 1662.800, 8.907],
+  ["M9", 1662.800, 14.240],
+  ["M9", 1662.800, 19.573],
+  ["M9", 12.800, 58.907],
+  ["M9", 12.800, 64.240],
+  ["M9", 12.800, 69.573],
+  ["M9", 112.800, 58.907],
+  ["M9", 112.800, 64.240],
+  ["M9", 112.800, 69.573],
+  ["M9", 212.800, 58.907],
+  ["M9", 212.800, 64.240],
+  ["M9", 212.800, 69.573],
+  ["M9", 312.800, 58.907],
+  ["M9", 312.800, 64.240],
+  ["M9", 312.800, 69.573],
+  ["M9", 412.800, 58.907],
+  ["M9", 412.800, 64.240],
+  ["M9", 412.800, 69.573],
+  ["M9", 512.800, 58.907],
+  ["M9", 512.800, 64.240],
+  ["M9", 512.800, 69.573],
+  ["M9", 612.800, 58.907],
+  ["M9", 612.800, 64.240],
+  ["M9", 612.800, 69.573],
+  ["M9", 712.800, 58.907],
+  ["M9", 712.800, 64.240],
+  ["M9", 712.800, 69.573],
+  ["M9", 812.800, 58.907],
+  ["M9", 812.800, 64.240],
+  ["M9", 812.800, 69.573],
+  ["M9", 912.800, 58.907],
+  ["M9", 912.800, 64.240],
+  ["M9", 912.800, 69.573],
+  ["M9", 1012.800, 58.907],
+  ["M9", 1012.800, 64.240],
+  ["M9", 1012.800, 69.573],
+  ["M9", 1112.800, 58.907],
+  ["M9", 1112.800, 64.240],
+  ["M9", 1112.800, 69.573],
+  ["M9", 1212.800, 58.907],
+  ["M9", 1212.800, 64.240],
+  ["M9", 1212.800, 69.573],
+  ["M9", 1312.800, 58.907],
+  ["M9", 1312.800, 64.240],
+  ["M9", 1312.800, 69.573],
+  ["M9", 1412.800, 58.907],
+  ["M9", 1412.800, 64.240],
+  ["M9", 1412.800, 69.573],
+  ["M9", 1512.800, 58.907],
+  ["M9", 1512.800, 64.240],
+  ["M9", 1512.800, 69.573],
+  ["M9", 1612.800, 58.907],
+  ["M9", 1612.800, 64.240],
+  ["M9", 1612.800, 69.573],
+  ["M9", 1712.800, 58.907],
+  ["M9", 1712.800, 64.240],
+  ["M9", 1712.800, 69.573],
+  ["M9", 62.800, 108.907],
+  ["M9", 62.800, 114.240],
+  ["M9", 62.800, 119.573],
+  ["M9", 162.800, 108.907],
+  ["M9", 162.800, 114.240],
+  ["M9", 162.800, 119.573],
+  ["M9", 262.800, 108.907],
+  ["M9", 262.800, 114.240],
+  ["M9", 262.800, 119.573],
+  ["M9", 362.800, 108.907],
+  ["M9", 362.800, 114.240],
+  ["M9", 362.800, 119.573],
+  ["M9", 462.800, 108.907],
+  ["M9", 462.800, 114.240],
+  ["M9", 462.800, 119.573],
+  ["M9", 562.800, 108.907],
+  ["M9", 562.800, 114.240],
+  ["M9", 562.800, 119.573],
+  ["M9", 662.800, 108.907],
+  ["M9", 662.800, 114.240],
+  ["M9", 662.800, 119.573],
+  ["M9", 762.800, 108.907],
+  ["M9", 762.800, 114.240],
+  ["M9", 762.800, 119.573],
+  ["M9", 862.800, 108.907],
+  ["M9", 862.800, 114.240],
+  ["M9", 862.800, 119.573],
+  ["M9", 962.800, 108.907],
+  ["M9", 962.800, 114.240],
+  ["M9", 962.800, 119.573],
+  ["M9", 1062.800, 108.907],
+  ["M9", 1062.800, 114.240],
+  ["M9", 1062.800, 119.573],
+  ["M9", 1162.800, 108.907],
+  ["M9", 1162.800, 114.240],
+  ["M9", 1162.800, 119.573],
+  ["M9", 1262.800, 108.907],
+  ["M9", 1262.800, 114.240],
+  ["M9", 1262.800, 119.573],
+  ["M9", 1362.800, 108.907],
+  ["M9", 1362.800, 114.240],
+  ["M9", 1362.800, 119.573],
+  ["M9", 1462.800, 108.907],
+  ["M9", 1462.800, 114.240],
+  ["M9", 1462.800, 119.573],
+  ["M9", 1562.800, 108.907],
+  ["M9", 1562.800, 114.240],
+  ["M9", 1562.800, 119.573],
+  ["M9", 1662.800, 108.907],
+  ["M9", 1662.800, 114.240],
+  ["M9", 1662.800, 119.573]
 ]

@@ -14,6 +14,9 @@ set synth_period_ps 1250
 set target_utilization 0.53
 set utilization_range {0.45 0.62}
 set aspect_ratio 0.5
+# The outline is fixed at the one sized so for release 1.2 (53% of its synthesized area), so that a
+# change of the logic leaves the top's outline and power grid as they are.
+set core_size {206.064 103.680}
 set core_margin 2.16
 set hold_buffers_per_macro_input 5
 set pin_order_file flow/rel_slice.pins

@@ -255,7 +255,7 @@ Floorplan and clocking
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is a 2:1 rectangle sized for 53% utilization of cells and macros over the core. From the estimates below (3,900 um2 of cells and 6,788 um2 of macros) the core is 10,688 / 0.53 = 20,166 um2, or about 201 by 100 um (372 rows of 0.27 um). The final size follows the synthesized area.
+The partition is a 2:1 rectangle sized for 53% utilization of cells and macros over the core. From the estimates below (3,900 um2 of cells and 6,788 um2 of macros) the core is 10,688 / 0.53 = 20,166 um2, or about 201 by 100 um (372 rows of 0.27 um). The first outline followed the synthesized area. The outline is now fixed at the size that this gave (see Measured size), so that a change of the logic leaves the top's outline and power grid in place; the floorplan stage stops if the synthesized area falls outside 45% to 62% of the core.
 
 The 853 slice pins lie on the south edge in the order of the slice edge table of the interface specification, with one change. The data buses of ``secd_`` and ``wb_`` are interleaved in 64-bit slices, so that both halves of a slice lie under the writeback macro that holds it. This is the pin order that is frozen at RTL freeze.
 
@@ -509,7 +509,7 @@ The first synthesis of ``rel_slice`` (flow of commit ``1b8ec49``) gave 26,331 ce
 
 The first synthesis of ``rel_top``, with the partitions as black boxes, gave 6,953 cells (927 um2) with 1,475 flops, 64 lockup latches and 8 clock gates. Placement adds 6,932 port buffers, one for each top port, for 14,651 cells. Those buffers are not counted against the estimate (see Cells), so the top's own logic is the 6,953 synthesized cells, about half of the 14,000 that the requirements give.
 
-The partition core came out at 206.064 by 103.680 um (sized at 53% before scan and hold cells), and 55.0% after routing. The top die is 1,717.632 by 128.520 um, with 4.32 um channels between the partitions. Both outlines meet the specification's goals on ``die_area_um2``, with 22,721 um2 against 22,800 for ``rel_slice`` and 220,750 um2 against 221,000 for ``rel_top``.
+The partition core came out at 206.064 by 103.680 um (sized at 53% before scan and hold cells), and 55.0% after routing. That outline is now fixed in the partition's settings. The top die is 1,717.632 by 128.520 um, with 4.32 um channels between the partitions. Both outlines meet the specification's goals on ``die_area_um2``, with 22,721 um2 against 22,800 for ``rel_slice`` and 220,750 um2 against 221,000 for ``rel_top``.
 
 Spare cells
 -----------

@@ -214,6 +214,7 @@ signoff:
 image-routed: $(BUILD)/6_final.odb
 	$(call run_stage,QT_QPA_PLATFORM=offscreen IN_DB=$< OUT_IMAGE=$(BUILD)/routed.png ROUTED=1 \
 	  openroad -gui -no_init -no_splash -exit flow/image.tcl,image_routed)
+	python3 scripts/png_palette.py $(BUILD)/routed.png
 	@echo "image: $(BUILD)/routed.png"
 
 # Picture of the placed partition, its units in colours

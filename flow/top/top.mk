@@ -221,6 +221,7 @@ top-image:
 top-image-routed: $(TOP_BUILD)/6_final.odb
 	$(call top_stage,IN_DB=$< OUT_IMAGE=$(TOP_BUILD)/routed.png ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  SETTINGS=$(TOP_SETTINGS) openroad -no_init -no_splash -gui -exit flow/top/image.tcl,image_routed)
+	python3 scripts/png_palette.py $(TOP_BUILD)/routed.png
 	@echo "image: $(TOP_BUILD)/routed.png"
 
 # Sign-off: early on the newest database, whole on the final one

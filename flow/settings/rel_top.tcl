@@ -44,6 +44,11 @@ set strip_span 0.25
 set strip_utilization 0.3
 # scan flops, repeaters, north port buffers and hold buffers
 set strip_growth 1.4
+# The strip is fixed at the height sized so for release 1.2, so that a small change of the top's
+# logic leaves the die and its power grid as they are; the floorplan stage stops if the top's
+# logic needs more than strip_utilization_max of the strip's rows over the middle quarter.
+set north_strip_height 12.420
+set strip_utilization_max 0.35
 
 # middle stages: fixed at the middle of each half row, one slot a register
 set stage_utilization 0.3

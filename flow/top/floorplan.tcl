@@ -61,6 +61,18 @@ foreach inst [$block getInsts] {
 set row_length [expr {$slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
 set strip_rows [expr {int(ceil($logic_area * $strip_growth / ($row_length * $strip_span * $strip_utilization) / $row_height))}]
 set north_strip [snap_up [expr {$slice_halo + $strip_rows * $row_height}] [expr {2 * $row_height}]]
+if {[info exists north_strip_height]} {
+  set fixed_rows [expr {int(round(($north_strip_height - $slice_halo) / $row_height))}]
+  set fixed_utilization [expr {$logic_area * $strip_growth / ($row_length * $strip_span * $fixed_rows * $row_height)}]
+  puts [format "north strip: fixed at %.3f um (%d rows) where the logic asks %.3f um; %.1f%% of its middle quarter" \
+    $north_strip_height $fixed_rows $north_strip [expr {100 * $fixed_utilization}]]
+  if {$fixed_utilization > $strip_utilization_max} {
+    puts [format "north strip: %.1f%% over the most of %.0f%%" [expr {100 * $fixed_utilization}] \
+      [expr {100 * $strip_utilization_max}]]
+    exit 1
+  }
+  set north_strip $north_strip_height
+}
 
 # Die
 set core_width $row_length

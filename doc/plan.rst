@@ -302,7 +302,7 @@ Top floorplan
 
 The top places the eight partitions in a row at ``R0``, slice edges south, with 12 um channels between them. The row is 8 x 201 + 7 x 12 = 1,692 um long, and with margins the die is about 1,700 by 140 um. The height is made up of the partition (100 um), a south channel of about 10 um for the slice port stubs and their buffers, a north strip of about 25 um and the margins. Each ``slN_`` port lies right below the partition pin that it feeds, so a stub is a short vertical wire.
 
-The north strip holds the release front end and the AXI4-Lite register file at the centre, with their ports on the north edge, and the BIST controller and power control beside them. The event counters sit with the register file. The broadcast stages sit in the strip at the middle of each half row.
+The north strip holds the release front end and the AXI4-Lite register file at the centre, with their ports on the north edge, and the BIST controller and power control beside them. The event counters sit with the register file. The broadcast stages sit in the strip at the middle of each half row. The strip's height was first sized from the top's synthesized logic (1.4 times its area at 30% over the middle quarter of the row). It is now fixed at the 12.42 um (38 rows) that this gave in release 1.2, so that a small change of the top's logic leaves the die and its bump points in place; the floorplan stage stops if the logic would fill more than 35% of it.
 
 The clock enters at the north centre and reaches the eight partition clock pins through a balanced tree of equal wire length. The row centre is at about x = 851 um and the partition pitch is 213 um. The tree splits at the centre, again 426 um to either side at the middle of each half row, and then 213 um and 106.5 um further out, which brings each branch over the centre of a partition. Each branch thus has 426 + 213 + 106.5 = 745.5 um of trunk in the strip, plus the same drop to the pin. The buffers have the same sizes at the same points in each branch, and the power control gate of each partition is the last cell of its branch. Every cell of the trunk, the taps and the top's own trees is SLVT. The budget for the partitions' clock pins is 420 ps at SS and 250 ps at FF.
 

@@ -20,7 +20,26 @@ Changes
 * The interface specification gains the rules that a reader of the ports had to guess (``cmd_done`` after the group test, readies after ``rst_n``, cancelled and merged exact requests, BIST and ``exact``, register map notes), and the plan gives the top's M7 straps as built.
 * The spare cell groups of the next planned release are in the flow but off. ``SPARES=1`` turns them on.
 
-The partition's outline follows its synthesized area (plan, section Partition floorplan). The exact status logic and a different synthesis result added 139 cells, so the partition's core grew from 21,364.7 to 21,409.5 um2, and the top's die became 1,721.1 x 128.5 um, with its bump points moved with the grid.
+* The partition's core outline and the top's north strip are fixed at release 1.2's sizes (plan, sections Partition floorplan and Top floorplan), where they used to follow the synthesized area. The floorplan stages stop when the logic would fill more of them than the settings allow.
+* The routed pictures are written with a 256-colour palette.
+
+Release run
+~~~~~~~~~~~
+
+The first release run, from a fresh clone of ``59d2c14`` on 2026-12-28 (``runs/release_1_2_1_run.rst``), grew the partition by one column of sites and the top's die to 221,190 um2, over the specification's goal of at most 221,000, so the top ended in SIGNOFF FAIL. The second, from a fresh clone of ``c9645c2`` on 2026-12-29 with the partition's outline fixed (``runs/release_1_2_1_run_2.rst``), built the partition to SIGNOFF PASS; the top's power-grid stage then stopped because its north strip had grown by a row, and ``cd05ce3`` fixes the strip. The remaining steps ran in the same clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Result
+   * - ``rel_slice``
+     - SIGNOFF PASS, 28 checks passing in every mode and corner, the lock check included
+   * - ``rel_top``
+     - SIGNOFF OPEN, 29 checks passing, the goals included. DRC rule M4.W.3 is open with 374 markers, all on the supply pins of the macros inside the partitions, tried again with sign-off 1.6d. ``make own-nested-macro-pins`` stands in for it.
+
+Both outlines are release 1.2's: 22,721 um2 for the partition and 220,750 um2 for the top. The top's hold margin in the test modes is +1.1 ps, on ``rst_n`` into its synchronizer, where the first run had at least +13.5 ps. Every own check passed but the view check, which found the top's SS view up to 1.25 ps late on four ``s_axil_rdata`` outputs against its tolerance of 1 ps (listed as ``rel_top_view_outputs``). The three misses of release 1.1 stand (full-load power 389.3 mW against 388.9, the idle and report-only ratios, the four-state reset check's ``scan_en`` edge).
 
 Release 1.2
 -----------

@@ -73,4 +73,4 @@ The remaining steps, from the log of the second invocation::
     --- own_checks_handoff passed in 47 s
     digests: 0 of 64 outputs the same; first to part: rel_slice/1_synth.v
 
-The top's die grew past the specification's area goal, because the partition's outline follows its synthesized area. This is a miss, listed as ``rel_top:goals:die_area_um2``; a fixed partition outline is the fix and was not made in this session. Every stage differs from release 1.2, as expected of an RTL change. The own checks' figures are in the run's logs and not yet copied into this record.
+The top's die grew past the specification's area goal, because the partition's outline follows its synthesized area. This is a miss, listed as ``rel_top:goals:die_area_um2``; a fixed partition outline is the fix, made for the second release run (``runs/release_1_2_1_run_2.rst``). Every stage differs from release 1.2, as expected of an RTL change. Every own check passed; the second release run's record gives its own checks' figures, which supersede this run's.

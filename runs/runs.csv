@@ -69,3 +69,5 @@ rel_top_spares_trial_1,2026-12-28,6573c12,top,6_final,0.0,0,19.1,0,366,2145.8,86
 rel_top_spares_trial_2,2026-12-28,2335096,top,6_final,0.0,0,17.0,0,0,,,"trial on release 1.2's partition views and GDS, 56 spare groups, far spare flops on spines of clock buffers: 0 router markers after detailed route and ECO; latest spare flop 1176.4 ps at SS against a mean of 606.1 (1772.1 on the chains of trial 1); sign-off not run; runs/spares_1_3.rst"
 rel_slice_release_1_2_1,2026-12-28,59d2c14,partition,6_final,30.5,0,14.3,0,0,4683.4,54.2,"release run: SIGNOFF PASS; skew 90.5 ps at SS; runs/release_1_2_1_run.rst"
 rel_top_release_1_2_1,2026-12-29,a0d39c5,top,6_final,0.0,0,13.5,0,357,2145.5,,"release run, second invocation after the grid points: SIGNOFF FAIL on die_area_um2 (221,190 against 221,000), open on M4.W.3; own checks and hand-off passed; runs/release_1_2_1_run.rst"
+rel_slice_release_1_2_1_run_2,2026-12-29,c9645c2,partition,6_final,31.7,0,13.0,0,0,4705.7,54.4,"second release run, outline fixed at release 1.2's: SIGNOFF PASS; skew 58.5 ps at SS; runs/release_1_2_1_run_2.rst"
+rel_top_release_1_2_1_run_2,2026-12-29,cd05ce3,top,6_final,0.0,0,1.1,0,374,2157.2,86.5,"second release run, second invocation after the north strip was fixed: die 220,750 um2; sign-off failed only on the stale die-area pending row, then SIGNOFF OPEN (29 passed) with the row taken out, open on M4.W.3; own view check failed on s_axil_rdata at SS (1.25 ps against 1 ps); runs/release_1_2_1_run_2.rst"

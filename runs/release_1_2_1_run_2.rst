@@ -91,7 +91,7 @@ From the logs of ``own_checks_layout``, ``own_checks_signoff`` and ``own_checks_
 * Flat timing of both levels: setup 0.0 ps at SS and +127.6 ps at FF (capture), hold +40.5 ps at SS and +1.1 ps at FF (capture; +13.0 ps functional).
 * Total drop at 1.25 times full load: VDD 1.25 x (1.543% top + 0.447% partition) = 2.49%, VSS 2.23%, against 3.0%.
 * Memory BIST on the final netlists, clock stops, clock edges: passed as in release 1.2.
-* ``make own-view-check`` failed: the top's SS view gives ``s_axil_rdata[0]``, ``[2]``, ``[3]`` and ``[4]`` up to 1.25 ps later than the netlist does (latest, rising, ``s_axil_rdata[2]``; earliest 1.13 ps), against its tolerance of 1 ps. Six latest and four earliest values lie over it; every other port, the partition's views and the top's TT and FF views lie within it (worst +0.75 ps at TT). Release 1.2's worst was +0.37 ps. The cause was not looked into in this run; the item is listed as ``rel_top_view_outputs``. The own checks of the hand-off SDCs passed.
+* ``make own-view-check`` failed: the top's SS view gives ``s_axil_rdata[0]``, ``[2]``, ``[3]`` and ``[4]`` up to 1.25 ps later than the netlist does (latest, rising, ``s_axil_rdata[2]``; earliest 1.13 ps), against its tolerance of 1 ps. Six latest and four earliest values lie over it; every other port, the partition's views and the top's TT and FF views lie within it (worst +0.75 ps at TT). Release 1.2's worst was +0.37 ps. All four are among the 39 outputs whose arcs to ``clk``, through the register clock divider, ``make handoff`` builds from its own measured tables rather than taking them from ``write_timing_model`` (its log: ``arcs: 41 inputs and 39 outputs given arcs to clk``). The cause inside that step was not looked into in this run; the item is listed as ``rel_top_view_outputs``. The own checks of the hand-off SDCs passed.
 
 Pictures of this run: ``runs/rel_slice_release_1_2_1_run_2_routed.png`` and ``runs/rel_top_release_1_2_1_run_2_routed.png`` (``make image-routed IMAGE_WIDTH=1200`` and ``make top-image-routed`` in the clone, after the run).
 

@@ -273,7 +273,7 @@ Every input is registered in the partition and every output comes from a registe
 
 The filter and walk clock branches stop when their idle hold runs out. The filter branch runs while a report is offered on ``rpt_`` or still held in the partition, while a bank operation is under way, and for ``cfg_idle_hold`` cycles after the last of these. The walk branch runs from a release command until ``cfg_idle_hold`` cycles after its ``cmd_done``. A sweep, memory BIST and a core reset keep both branches running. A stopped branch loads nothing. At the ports this shows only in that a ``tagr_`` or ``secd_`` answer arriving ``cfg_idle_hold`` or more cycles after ``cmd_done`` (counting the cycle of ``cmd_done`` as 0) is ignored. The slice rules never send such an answer, and the testbench sends one only to see that the branch has stopped. The filter branch leaves no trace at the ports, because every input that reaches it also wakes it.
 
-A partition with ``cfg_enable`` low finishes its outstanding release and every owed transfer, and keeps accepting reports until then. A sync answer still owed counts as an owed transfer. It then holds ``rpt_ready`` low and raises ``sts_idle``, within 40 plus ``cfg_idle_hold`` cycles of the last of these. A release command is served whatever ``cfg_enable`` is. It ignores a ``cfg_exact_req`` pulse when ``sts_idle`` is high in the cycle after it. When ``cfg_enable`` rises, ``sts_idle`` falls and ``rpt_ready`` may rise again.
+A partition with ``cfg_enable`` low finishes its outstanding release and every owed transfer, and keeps accepting reports until then. A sync answer still owed counts as an owed transfer, and for an exact request so does the sweep that its answer starts. It then holds ``rpt_ready`` low and raises ``sts_idle``, within 40 plus ``cfg_idle_hold`` cycles of the last of these. A release command is served whatever ``cfg_enable`` is. It ignores a ``cfg_exact_req`` pulse when ``sts_idle`` is high in the cycle after it. When ``cfg_enable`` rises, ``sts_idle`` falls and ``rpt_ready`` may rise again.
 
 In memory BIST (``bist_mode`` high) the partition holds ``rpt_ready`` low, and each ``bist_valid`` applies one read or write to address ``bist_addr`` of every memory of the group (writeback macros use ``bist_addr[5:0]``). A read whose data differs from the background in any bit sets ``bist_fail`` within 4 cycles of the operation reaching the partition: counting the cycle in which ``bist_valid`` is high at the port as cycle 0, ``bist_fail`` is high in cycle 4 at the latest, whatever ``cfg_idle_hold`` is. When ``bist_mode`` falls the partition runs its initialization sweep, which zeroes every counter and clears ``exact``.
 
